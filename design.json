@@ -1,0 +1,42 @@
+{
+  "top": "dpd_separator",
+  "files": [
+    "rtl/dpd_clock_gate.sv",
+    "rtl/dpd_reset_sync.sv",
+    "rtl/dpd_ram_ref.sv",
+    "rtl/dpd_ram_fb.sv",
+    "rtl/dpd_ram_matrix.sv",
+    "rtl/dpd_lane.sv",
+    "rtl/dpd_gain_step.sv",
+    "rtl/dpd_regressor.sv",
+    "rtl/dpd_weights.sv",
+    "rtl/dpd_sequencer.sv",
+    "rtl/dpd_engine.sv",
+    "rtl/dpd_capture.sv",
+    "rtl/dpd_output_buffer.sv",
+    "rtl/dpd_axi_regs.sv",
+    "rtl/dpd_separator.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.888889, "target_ns": 0.888889},
+    {"port": "cfg_clk", "period_ns": 1.777778, "target_ns": 1.777778}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "dpd_separator_tb",
+    "files": ["tb/dpd_separator_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/dpd_model.py",
+  "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
