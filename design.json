@@ -15,28 +15,67 @@
     "rtl/dpd_capture.sv",
     "rtl/dpd_output_buffer.sv",
     "rtl/dpd_axi_regs.sv",
+    "rtl/dpd_command_edge.sv",
+    "rtl/dpd_status.sv",
     "rtl/dpd_separator.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.888889, "target_ns": 0.888889},
-    {"port": "cfg_clk", "period_ns": 1.777778, "target_ns": 1.777778}
+    {
+      "port": "clk",
+      "period_ns": 0.888889,
+      "target_ns": 0.888889
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 1.777778,
+      "target_ns": 1.777778
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "dpd_separator_tb",
-    "files": ["tb/dpd_separator_tb.sv"],
+    "files": [
+      "tb/dpd_separator_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/dpd_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -243,34 +243,41 @@ Keeping P
 
 The core keeps a P_VALID flag. It is cleared by the core reset and when a
 block's first update begins, and set when a block's last update completes.
-At the end of each update the core also notes whether the matrix is too
-spread to keep: with dmin the smallest real part of the 16 new diagonal
-entries, the matrix is spread when dmin <= 0 or dmin 2^12 < nmax.
+The core also keeps a note that the final matrix is unfit to keep. The note
+is set by the last update of a block when the matrix is spread (with dmin
+the smallest real part of the 16 new diagonal entries, dmin <= 0 or
+dmin 2^12 < nmax), and by any update of the block that saturated the
+exponent or a matrix entry.
 
 A block keeps P only when its latched keep-P bit is set, P_VALID is set and
-the last update's matrix was not spread, judged when the block's first
-update begins. It then reads the previous block's final matrix, with its
-exponent and shift. Otherwise it starts from delta I, and if its keep-P bit
-was set, P_RESTARTED is set.
+the note is clear, judged when the block's first update begins. It then
+reads the previous block's final matrix, with its exponent and shift.
+Otherwise it starts from delta I, and if its keep-P bit was set,
+P_RESTARTED is set.
 
-The spread rule bounds what a silent chain can do to a kept matrix. An
-unexcited direction of P grows by 1 + 2^-m every update, 2^(256 log2(1 +
-2^-m)) per block: 52.9 times (2^5.7) at m = 6 and 1.06 times at m = 12.
-With the largest entry near 2^30 and 20-bit operands, an entry below 2^11
-rounds to zero, so once the ratio of the largest to the smallest diagonal
-passes about 2^19 the other chains' pi becomes zero and their weights
-freeze. The restart at a ratio of 2^12 comes at least 7 octaves before
-that, after about two blocks of a silent chain at m = 6, and keeps the
-other chains adapting. With KEEP_P clear every block starts from delta I
-and a silent chain's entries grow by at most 52.9 times within the block.
+The rule bounds what a silent chain or a long silence can do to a kept
+matrix. An unexcited direction of P grows by 1 + 2^-m every update,
+2^(256 log2(1 + 2^-m)) per block: 52.9 times (2^5.7) at m = 6 and 1.06
+times at m = 12. With the largest entry near 2^30 and 20-bit operands, an
+entry below 2^11 rounds to zero, so once the ratio of the largest to the
+smallest diagonal passes about 2^19 the other chains' pi becomes zero and
+their weights freeze. The restart at a ratio of 2^12 comes well before
+that. In the reference model's silent-chain case at full level the ratio
+already passes 2^12 within the first block at m = 6, so such a block never
+keeps P, while at m = 12 every second block does. Through an all-zero
+stretch a kept matrix grows uniformly, is never spread, and keeps growing
+until its exponent and then its entries saturate; the saturation marks it,
+so the first block after the stretch starts from delta I.
 
 Accuracy
 ~~~~~~~~
 
 The reference model runs the same arithmetic bit-exactly and also in double
-precision. Over the model's test cases (many consecutive blocks at m = 6
-and m = 12, low and full level, a 12 dB level step, an all-zero stretch,
-correlated chains and one silent chain):
+precision. Its test cases run 8 consecutive blocks each (32 for the long
+silence) at m = 6 and m = 12, with KEEP_P set and clear, at full level
+(-3 dBFS peak) and low level (-30 dBFS peak), with a 12 dB level step, an
+all-zero stretch, correlated chains and one silent chain. The feedback is a
+fixed weighted sum of the chains' two taps with a little noise.
 
 .. list-table::
    :header-rows: 1
@@ -280,14 +287,17 @@ correlated chains and one silent chain):
    * - Hermitian error of every stored matrix, bit-exact model
      - exactly 0
    * - Saturation flags set (matrix, weight, exponent, denominator)
-     - 0 in every case but the all-zero stretch, where only the exponent
-       may saturate
-   * - Weight error, bit-exact against double precision, after each block,
-       relative to the weight vector's norm
-     - at most -50 dB at full level and -40 dB at low level (-30 dBFS)
+     - 0 in every case but the all-zero stretches, where only the
+       exponent and matrix flags may be set
+   * - Weight error after each block, bit-exact against double precision
+       with the same start decisions, relative to the weight vector's norm
+     - at most -60 dB
    * - Separation error of each output sample, bit-exact against double
        precision with the same weights
      - at most 2 LSB
+
+The run table in the model's records gives the measured figures; the worst
+weight error is near -70 dB, in the silent-chain case at m = 6.
 
 Update schedule
 ---------------
