@@ -1,6 +1,7 @@
 {
   "top": "dpd_separator",
   "files": [
+    "rtl/dpd_engine_pkg.sv",
     "rtl/dpd_clock_gate.sv",
     "rtl/dpd_reset_sync.sv",
     "rtl/dpd_ram_ref.sv",
@@ -11,6 +12,8 @@
     "rtl/dpd_regressor.sv",
     "rtl/dpd_weights.sv",
     "rtl/dpd_sequencer.sv",
+    "rtl/dpd_normalizer.sv",
+    "rtl/dpd_combiner.sv",
     "rtl/dpd_engine.sv",
     "rtl/dpd_capture.sv",
     "rtl/dpd_output_buffer.sv",
@@ -47,13 +50,23 @@
   "bench": {
     "top": "dpd_separator_tb",
     "files": [
+      "tb/dpd_reference_pkg.sv",
       "tb/dpd_separator_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=stalls +seed=2",
+      "+test=levels +seed=3",
+      "+test=keep_p +seed=4",
+      "+test=gapped +seed=5",
+      "+test=registers +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=cfg_reset +seed=8",
+      "+test=start_sweep +seed=9",
+      "+test=extremes +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

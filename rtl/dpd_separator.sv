@@ -1,6 +1,6 @@
 // DPD observation separator, top level
 module dpd_separator #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         cfg_clk,

@@ -1,0 +1,144 @@
+# dpd_separator: implementation flow
+
+DESIGN := dpd_separator
+DESIGN_JSON ?= design.json
+LANES ?= 2
+PLACE_DENSITY ?= 0.60
+
+# Machine share: threads per tool and the cores they are pinned to
+THREADS ?= 6
+CPUS ?= 8-13
+STAGE_TIMEOUT ?= 3600
+
+BUILD := build
+PYTHON ?= python3
+PIN := taskset -c $(CPUS) timeout $(STAGE_TIMEOUT)
+OPENROAD := $(PIN) openroad -no_init -exit
+YOSYS := $(PIN) yosys
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+CLOCK_PERIOD_PS := $(shell $(PYTHON) -c 'import json; print(round(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"] * 1000, 3))')
+
+export FLOW_DIR := flow
+export BUILD_DIR := $(BUILD)
+export THREADS LANES PLACE_DENSITY CLOCK_PERIOD_PS
+
+FLOW_LIB := flow/setup.tcl flow/lib.tcl
+SDC_FILES := constraints/common.sdc constraints/func.sdc constraints/shift.sdc
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan pdn scan place ci-flow check-flow check-flow-fault check-floorplan check-floorplan-fault early clean-flow FORCE
+
+all: place
+
+# Stage inputs by content. Each stage's stamp holds a hash of its
+# scripts, its settings and the stamp of the stage before, and is
+# rewritten only when that hash changes, so file dates never matter.
+# $(call stamp,STAGE,FILES,SETTINGS)
+define stamp
+$(BUILD)/$(1)/inputs.sha256: FORCE $(filter %/inputs.sha256,$(2))
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stamp,synth,flow/setup.tcl flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES),LANES=$(LANES) PERIOD=$(CLOCK_PERIOD_PS)))
+$(eval $(call stamp,floorplan,$(FLOW_LIB) flow/floorplan.tcl $(BUILD)/synth/inputs.sha256,))
+$(eval $(call stamp,pdn,$(FLOW_LIB) flow/pdn.tcl $(BUILD)/floorplan/inputs.sha256,))
+$(eval $(call stamp,scan,$(FLOW_LIB) flow/scan.tcl $(BUILD)/pdn/inputs.sha256,))
+$(eval $(call stamp,place,$(FLOW_LIB) flow/place.tcl $(SDC_FILES) $(BUILD)/scan/inputs.sha256,DENSITY=$(PLACE_DENSITY)))
+
+# Run one stage with its log; on failure show the log's end
+# $(call run,STAGE,COMMAND)
+define run
+	@echo "$(1): $(BUILD)/$(1)/$(1).log"
+	@STAGE_DIR=$(BUILD)/$(1) $(2) > $(BUILD)/$(1)/$(1).log 2>&1 || { tail -30 $(BUILD)/$(1)/$(1).log; exit 1; }
+endef
+
+synth: $(BUILD)/synth/$(DESIGN).v
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha256
+	$(call run,synth,RTL_FILES="$(RTL_FILES)" $(YOSYS) -c flow/synth.tcl)
+
+floorplan: $(BUILD)/floorplan/$(DESIGN).odb
+$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha256 $(BUILD)/synth/$(DESIGN).v
+	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+pdn: $(BUILD)/pdn/$(DESIGN).odb
+$(BUILD)/pdn/$(DESIGN).odb: $(BUILD)/pdn/inputs.sha256 $(BUILD)/floorplan/$(DESIGN).odb
+	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
+
+scan: $(BUILD)/scan/$(DESIGN).odb
+$(BUILD)/scan/$(DESIGN).odb: $(BUILD)/scan/inputs.sha256 $(BUILD)/pdn/$(DESIGN).odb
+	$(call run,scan,$(OPENROAD) flow/scan.tcl)
+
+place: $(BUILD)/place/$(DESIGN).odb
+$(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha256 $(BUILD)/scan/$(DESIGN).odb
+	$(call run,place,SDC_FILE=constraints/func.sdc $(OPENROAD) flow/place.tcl)
+	@cat $(BUILD)/place/place.rpt
+
+# CI: the flow through placement, then the tools' own checks on it
+ci-flow: place check-flow check-floorplan
+
+check-flow: $(BUILD)/place/$(DESIGN).odb
+	@mkdir -p $(BUILD)/checks
+	CHECK_DB=$< SDC_FILE=constraints/func.sdc ENDPOINTS=fail $(OPENROAD) flow/check_flow.tcl > $(BUILD)/checks/flow_func.log 2>&1 \
+	  || { grep -E '^FAIL|Error' $(BUILD)/checks/flow_func.log; exit 1; }
+	CHECK_DB=$< SDC_FILE=constraints/shift.sdc ENDPOINTS=note $(OPENROAD) flow/check_flow.tcl > $(BUILD)/checks/flow_shift.log 2>&1 \
+	  || { grep -E '^FAIL|Error' $(BUILD)/checks/flow_shift.log; exit 1; }
+	@grep -h -E '^note|passed' $(BUILD)/checks/flow_func.log $(BUILD)/checks/flow_shift.log
+
+# The flow checks must fail on a name that matches nothing, an output
+# left without a budget, a cell over a macro and a cell off the supply
+check-flow-fault: $(BUILD)/place/$(DESIGN).odb
+	@mkdir -p $(BUILD)/checks/faults
+	@cp constraints/common.sdc $(BUILD)/checks/faults/
+	@{ cat constraints/func.sdc; echo 'set_input_delay 0 -clock clk [get_ports no_such_port]'; } > $(BUILD)/checks/faults/unmatched.sdc
+	@grep -v 'set_output_delay.*stream_outputs' constraints/func.sdc > $(BUILD)/checks/faults/unconstrained.sdc
+	@for entry in unmatched.sdc:no_such_port unconstrained.sdc:unconstrained.endpoint; do \
+	  sdc=$${entry%%:*}; expected=$${entry#*:}; log=$(BUILD)/checks/faults/$$sdc.log; \
+	  if CHECK_DB=$< SDC_FILE=$(BUILD)/checks/faults/$$sdc ENDPOINTS=fail $(OPENROAD) flow/check_flow.tcl > $$log 2>&1; then \
+	    echo "$$sdc: check_flow passed a damaged SDC"; exit 1; fi; \
+	  grep -q -E "^FAIL .*$$expected" $$log || { echo "$$sdc: failed without naming the damage"; grep '^FAIL' $$log; exit 1; }; \
+	  echo "$$sdc: caught ($$(grep -m1 '^FAIL' $$log))"; \
+	done
+	@for entry in overlapping_cell:placement unpowered_cell:grid.VDD; do \
+	  fault=$${entry%%:*}; expected=$${entry#*:}; log=$(BUILD)/checks/faults/$$fault.log; \
+	  CHECK_DB=$< FAULT=$$fault FAULT_DB=$(BUILD)/checks/faults/$$fault.odb $(OPENROAD) flow/damage.tcl > $$log 2>&1 \
+	    || { echo "$$fault: damage script failed"; tail -5 $$log; exit 1; }; \
+	  if CHECK_DB=$(BUILD)/checks/faults/$$fault.odb SDC_FILE=constraints/func.sdc ENDPOINTS=fail \
+	    $(OPENROAD) flow/check_flow.tcl >> $$log 2>&1; then \
+	    echo "$$fault: check_flow passed a damaged database"; exit 1; fi; \
+	  grep -q -E "^FAIL .*$$expected" $$log || { echo "$$fault: failed without naming the damage"; grep '^FAIL' $$log; exit 1; }; \
+	  echo "$$fault: caught ($$(grep -m1 '^FAIL' $$log))"; \
+	done
+
+check-floorplan: $(BUILD)/place/$(DESIGN).odb
+	@mkdir -p $(BUILD)/checks
+	CHECK_DB=$< SYNTH_REPORT=$(BUILD)/synth/synth_stat.rpt $(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/checks/floorplan.log 2>&1 \
+	  || { grep -E '^FAIL|Error' $(BUILD)/checks/floorplan.log; exit 1; }
+	@grep -E '^utilization|passed' $(BUILD)/checks/floorplan.log
+
+# The floorplan check must fail on each damaged copy, naming the damage
+FLOORPLAN_FAULTS := north_pin:not.on.the.south pin_order:south.pin.order lost_blockage:hard.placement.blockage \
+  flipped_sram:do.not.face plain_flop:not.a.scan.flop cell_in_channel:in.the.matrix.channel
+check-floorplan-fault: $(BUILD)/place/$(DESIGN).odb
+	@mkdir -p $(BUILD)/checks/faults
+	@for entry in $(FLOORPLAN_FAULTS); do \
+	  fault=$${entry%%:*}; expected=$${entry#*:}; log=$(BUILD)/checks/faults/$$fault.log; \
+	  CHECK_DB=$< FAULT=$$fault FAULT_DB=$(BUILD)/checks/faults/$$fault.odb $(OPENROAD) flow/damage.tcl > $$log 2>&1 \
+	    || { echo "$$fault: damage script failed"; tail -5 $$log; exit 1; }; \
+	  if CHECK_DB=$(BUILD)/checks/faults/$$fault.odb SYNTH_REPORT=$(BUILD)/synth/synth_stat.rpt \
+	    $(OPENROAD) flow/check_floorplan.tcl >> $$log 2>&1; then \
+	    echo "$$fault: check_floorplan passed a damaged database"; exit 1; fi; \
+	  grep -q -E "^FAIL .*$$expected" $$log || { echo "$$fault: failed without naming the damage"; grep '^FAIL' $$log; exit 1; }; \
+	  echo "$$fault: caught ($$(grep -m1 '^FAIL' $$log))"; \
+	done
+
+# Sign-off's constraint and tap checks on the placed database
+early: $(BUILD)/place/$(DESIGN).odb
+	signoff run signoff/$(DESIGN).toml --early $<
+
+clean-flow:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(BUILD)/checks
+
+FORCE:

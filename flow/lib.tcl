@@ -1,0 +1,86 @@
+# Procedures shared by the OpenROAD stages
+source $::env(FLOW_DIR)/setup.tcl
+set_thread_count $::env(THREADS)
+
+# LEF unless a database is loaded, Liberty for the named corners
+# (a single corner stays unnamed)
+proc read_kit_views {{corners SS}} {
+  global tech_lef cell_lefs macro_lefs macro_libs platform_dir
+  source $platform_dir/liberty_suppressions.tcl
+  if {[[ord::get_db] getTech] eq "NULL"} {
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+      read_lef $lef
+    }
+  }
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach lib [concat [corner_libs $corner] $macro_libs] {
+        read_liberty -corner $corner $lib
+      }
+    }
+  } else {
+    foreach lib [concat [corner_libs $corners] $macro_libs] {
+      read_liberty $lib
+    }
+  }
+}
+
+# The database that an earlier stage saved
+proc read_stage {stage} {
+  read_db $::env(BUILD_DIR)/$stage/$::design_name.odb
+}
+
+proc write_stage {} {
+  write_db $::env(STAGE_DIR)/$::design_name.odb
+}
+
+# Parasitics estimated from placement, with the platform's layer values
+proc set_wire_parasitics {} {
+  source $::platform_dir/setRC.tcl
+}
+
+proc dbu_to_um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc um_to_dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Every macro of one master, by instance name
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# The SRAM of each role in sram_roles, checked against the netlist
+proc srams_by_role {} {
+  global sram_roles macro_masters
+  set found {}
+  foreach {role master pattern} $sram_roles {
+    set matches {}
+    foreach inst [macros_of $master] {
+      if {[regexp $pattern [$inst getName]]} {
+        lappend matches $inst
+      }
+    }
+    if {[llength $matches] != 1} {
+      error "SRAM role $role: [llength $matches] instances of $master match $pattern"
+    }
+    dict set found $role [lindex $matches 0]
+  }
+  foreach master $macro_masters {
+    set expected [llength [lsearch -all -exact $sram_roles $master]]
+    if {[llength [macros_of $master]] != $expected} {
+      error "$master: [llength [macros_of $master]] instances, $expected expected"
+    }
+  }
+  return $found
+}
