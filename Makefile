@@ -101,7 +101,7 @@ check-flow-fault: $(BUILD)/place/$(DESIGN).odb
 	  grep -q -E "^FAIL .*$$expected" $$log || { echo "$$sdc: failed without naming the damage"; grep '^FAIL' $$log; exit 1; }; \
 	  echo "$$sdc: caught ($$(grep -m1 '^FAIL' $$log))"; \
 	done
-	@for entry in overlapping_cell:placement unpowered_cell:grid.VDD; do \
+	@for entry in overlapping_cell:placement unpowered_cell:on.no.supply.net; do \
 	  fault=$${entry%%:*}; expected=$${entry#*:}; log=$(BUILD)/checks/faults/$$fault.log; \
 	  CHECK_DB=$< FAULT=$$fault FAULT_DB=$(BUILD)/checks/faults/$$fault.odb $(OPENROAD) flow/damage.tcl > $$log 2>&1 \
 	    || { echo "$$fault: damage script failed"; tail -5 $$log; exit 1; }; \
@@ -142,3 +142,23 @@ clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(BUILD)/checks
 
 FORCE:
+
+# Tests: the README's test command is 'make ci'
+.PHONY: ci model unit-test bench-check picture
+
+model:
+	$(PYTHON) -m pytest -q model/
+
+unit-test:
+	THREADS=$(THREADS) tests/periphery/run.sh
+	THREADS=$(THREADS) tests/engine/run.sh
+
+bench-check:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
+
+ci: model unit-test bench-check ci-flow check-flow-fault check-floorplan-fault early
+
+# Small picture of the placed layout for the README
+picture: $(BUILD)/place/$(DESIGN).odb
+	PICTURE_DB=$< PICTURE_RECTS=$(BUILD)/place/rects.txt $(OPENROAD) flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+	$(PYTHON) flow/picture.py $(BUILD)/place/rects.txt $(BUILD)/place/place_layout.png

@@ -18,11 +18,15 @@ set_load 3 [get_ports {ref_* fb_* sep_*}]
 set_load 5 [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*] scan_out[*]}]
 
 # On-chip variation. The SRAMs have a typical view only, so they carry
-# twice the cells' derate, on their arcs and on their setup and hold.
+# twice the cells' derate on their arcs, and their setup and hold
+# times grow by 10% (50 ps of hold become 55).
+set srams [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeram7_64x256}]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-set_timing_derate -cell_delay -cell_check -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeram7_64x256}]
-set_timing_derate -cell_delay -cell_check -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeram7_64x256}]
+set_timing_derate -cell_delay -early 0.90 $srams
+set_timing_derate -cell_delay -late 1.10 $srams
+set_timing_derate -cell_check -early 1.10 $srams
+set_timing_derate -cell_check -late 1.10 $srams
 
 # Resets
 # rst_n and cfg_rst_n are asynchronous and each enters a two-flop

@@ -59,7 +59,7 @@ testbench's runs (``+test=NAME``), the reference model's tests
        29, exponent saturation and a denominator clamped to 1, each with a
        sticky status flag.
      - model tests with a level step, an all-zero stretch and correlated
-       chains; bench run ``levels``
+       chains; bench runs ``levels`` and ``extremes``
    * - DR-5
      - A silent chain carried across blocks grows 52.9 times per block at
        m = 6 and pushes the other chains below the 20-bit operand's LSB
@@ -67,8 +67,8 @@ testbench's runs (``+test=NAME``), the reference model's tests
      - medium
      - Every block starts from P = delta I by default. KEEP_P keeps P, with
        the growth bound and the restart rule of DR-15.
-     - model tests with one silent chain in both settings; bench run
-       ``silent``
+     - model tests with one silent chain in both settings; bench runs
+       ``stalls`` (KEEP_P clear) and ``keep_p``
    * - DR-6
      - START sent as a toggle: either reset alone leaves toggle and copy
        unequal, so a run starts that nobody asked for.
@@ -77,9 +77,10 @@ testbench's runs (``+test=NAME``), the reference model's tests
        taken by an edge detector whose previous-value flop resets to 1. A
        start during a core reset gets SLVERR, and STATUS shows the core
        reset.
-     - bench run ``resets`` (each reset alone mid-run and in each cycle of
-       the start transfer, both together at their minimum length, an
-       access in the first cycle after each)
+     - bench runs ``core_reset`` and ``cfg_reset`` (each reset alone in
+       mid-traffic, an access in the first cycle after each) and
+       ``start_sweep`` (each reset at every offset of the start transfer,
+       both together at their minimum length)
    * - DR-7
      - With the delay counted in samples and gapped streams, the right D
        changes by one with the arming cycle, so half the runs pair each
@@ -87,21 +88,21 @@ testbench's runs (``+test=NAME``), the reference model's tests
      - medium
      - D counts clk cycles (12 bits); the feedback window opens D cycles
        after the reference window.
-     - bench run ``gaps`` (gapped streams, random arming phase)
+     - bench run ``gapped`` (gapped streams, random arming phase)
    * - DR-8
      - x(-1) taken as zero leaves output sample 0 of every block
        unseparated and raises the weight error at m = 12 tenfold.
      - medium
      - The capture writer keeps the reference sample before the window.
-     - model tests; bench runs ``workload`` and ``overlap`` (word 0 of
-       each block checked)
+     - model tests; bench run ``workload`` (word 0 of each block
+       checked, capture overlapping processing)
    * - DR-9
      - A weight's I and Q read while w is rewritten come from different
        updates, in about 2% of pairs during processing.
      - medium
      - Reading WEIGHT_I latches the Q word; STATUS.WEIGHTS_STABLE shows
        when a whole sweep is one set.
-     - bench run ``coefficients`` (reads during updates, I and Q pairs
+     - bench run ``registers`` (reads during updates, I and Q pairs
        checked)
    * - DR-10
      - cfg_clk comes from a flop outside the block and arrives 34 to 78 ps
@@ -145,8 +146,9 @@ testbench's runs (``+test=NAME``), the reference model's tests
      - D, m and the keep-P bit are copied into the block's bank registers
        when its start is accepted and used only from there; the
        configuration reset does not touch them.
-     - bench run ``settings`` (m rewritten during pass B, configuration
-       reset mid-run)
+     - bench runs ``registers`` (FORGET written during updates)
+       and ``cfg_reset`` (latched D and m kept through a configuration
+       reset)
    * - DR-15
      - With P kept and one chain silent, the chain's diagonal grows until
        the other entries round to zero as operands (a ratio of 2^19, in
@@ -157,7 +159,7 @@ testbench's runs (``+test=NAME``), the reference model's tests
        largest entry is not kept: the block starts from delta I and sets
        P_RESTARTED.
      - model test of a silent chain with KEEP_P over many blocks; bench
-       run ``silent``
+       run ``keep_p`` (restart, keep, restart by the rule)
    * - DR-16
      - One x(-1) register serves both reference banks, so a capture
        overlapping processing overwrites it, and word 0 of the block being
@@ -165,7 +167,7 @@ testbench's runs (``+test=NAME``), the reference model's tests
      - medium
      - One x(-1) register per reference bank, held until the bank is
        released.
-     - bench run ``overlap``
+     - bench run ``workload``
    * - DR-17
      - A second start during a capture finds a free bank and is accepted,
        but the capture writer has one arming state, so one of the two
@@ -174,7 +176,8 @@ testbench's runs (``+test=NAME``), the reference model's tests
      - medium
      - A start is refused and flagged from an accepted start until both
        windows are full; STATUS.CAPTURE_BUSY shows that state.
-     - bench run ``refusal``
+     - bench run ``registers`` (START refused while a capture is busy
+       and while no bank is free)
    * - DR-18
      - KEEP_P after a core reset, or at the first start after power-up,
        reads a half-written or random matrix with an exponent that does not
@@ -183,5 +186,5 @@ testbench's runs (``+test=NAME``), the reference model's tests
      - A P_VALID flag, cleared by the core reset and when a block's updates
        begin, set when a block's last update completes. Without it the
        block starts from delta I.
-     - bench run ``resets`` (KEEP_P after a core reset); model test of a
+     - bench run ``core_reset`` (KEEP_P after a core reset); model test of a
        fresh state with KEEP_P set

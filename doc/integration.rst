@@ -35,8 +35,10 @@ Views
      - ``constraints/``
      - the block's own constraints by mode, for reference
 
-Until the block is signed off these views come from the best routed
-database and the README says which run made them.
+The make targets that build these views come with routing and are not
+written yet; no view has been built. Until the block is signed off the
+views will come from the best routed database, and the README will say
+which run made them.
 
 Pins
 ----

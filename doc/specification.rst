@@ -308,7 +308,8 @@ for the separation. Every memory is single-ported, and the table never
 gives one macro more than one access in a cycle.
 
 The lane pipeline has these stages, counted from the cycle in which an
-address is at a memory's input register:
+address is at a memory's input register (the sequencer drives it one cycle
+earlier):
 
 .. list-table::
    :header-rows: 1
@@ -343,70 +344,94 @@ update continue at 176):
      - Other units
    * - 0 to 63
      - pass A reads, word 16g + j in cycle 16g + j
-     - reference and feedback read of the next sample
+     -
    * - 3 to 67
-     - pass A operands and accumulates
-     - pi groups complete at 19, 35, 51, 67
-   * - 68 to 70
-     - scale by 1 + 2^-m, max of pi, normalize to PI
+     - pass A operands and accumulates; row groups complete at 19, 35, 51
+       and 67
+     - each group scaled by 1 + 2^-m one cycle later and its magnitude
+       taken the cycle after; sp known at the end of 69
+   * - 70 to 73
      -
-   * - 71 to 76
-     - denominator partial sums (operands 71 to 74)
+     - PI normalized, one group a cycle
+   * - 72 to 78
+     - denominator operands 72 to 75
+     - S at the end of 78
+   * - 77 to 85
+     - error operands 77 to 80
+     - F at the end of 83, se at 84, EPS and the shifts t and tw at 85
+   * - 79 to 88
      -
-   * - 77 to 87
-     - error e (operands 77 to 80), normalize to EPS
-     - gain step, R ready at the end of 87
-   * - 88 to 93
-     - gain K_i = R PI_i (operands 88 to 91), rounded in 93
-     -
-   * - 92 to 155
+     - gain step, R at the end of 88 (ten cycles after S)
+   * - 90 to 96
+     - gain operands 90 to 93
+     - K rounded and written 93 to 96
+   * - 94 to 157
      - pass B reads
      -
-   * - 95 to 158
-     - pass B operands
-     -
-   * - 97 to 162
-     - pass B write-back; writes in cycles 99 to 162
-     - max and spread tracked
+   * - 95 to 162
+     - pass B operands 95 to 158, write-back, writes in cycles 99 to 162
+     - max and spread tracked on every write
    * - 159 to 165
-     - weight terms K_i conj(EPS) (operands 159 to 162), weights written
-       by 165
-     - next shift s and exponent by 165
-   * - 166 to 175
-     - idle
+     - weight-term operands 159 to 162
+     - weights written 162 to 165
+   * - 163 to 167
      -
+     - max reduced, s_req and the spread note at 166, exponent and shift
+       at 167
+   * - 172 to 175
+     - reference and feedback read of the next sample at 172
+     - matrix banks swap at the end of 175, regressor loaded at the end
+       of 175
+
+Pass B reads each entry two cycles ahead of its operands, so that the
+renormalized M' registered at offset 2 of its own read meets the product
+at the write-back stage without further delay registers.
 
 At L = 4 each lane owns one entry of a matrix word: the word at address
 16g + j holds P[4g + l][j] for l = 0 to 3, so in pass A lane l accumulates
 pi[4g + l] while U_j is broadcast, and in pass B lane l holds K and PI of
 row 4g + l while K_j and PI_j are broadcast.
 
-At L = 2 each word is used over two cycles, lane l taking entries l and
-l + 2. The same table then reads:
+At L = 2 each word is read twice and lane l takes entries l and l + 2:
 
 .. list-table::
    :header-rows: 1
 
    * - Cycles
      - Lanes and memories
+     - Other units
    * - 0 to 127
-     - pass A reads (each word twice) and operands 3 to 130
-   * - 132 to 134
-     - scale, max and normalize pi
-   * - 135 to 144
-     - denominator partial sums (operands 135 to 142)
-   * - 145 to 155
-     - gain step; error e (operands 145 to 152)
-   * - 156 to 165
-     - gain K (operands 156 to 163)
-   * - 164 to 291
-     - pass B reads; operands 167 to 294; writes 171 to 298
+     - pass A reads, word 16g + j at 32g + j (entries l) and
+       32g + 16 + j (entries l + 2)
+     -
+   * - 3 to 133
+     - operands 3 to 130, accumulates 4 to 131
+     - sp known at the end of 133
+   * - 134 to 146
+     - denominator operands 136 to 143
+     - PI normalized two a cycle 134 to 141, S at the end of 146
+   * - 145 to 157
+     - error operands 145 to 152
+     - F at the end of 155, EPS and the shifts at 157
+   * - 147 to 156
+     -
+     - gain step, R at the end of 156
+   * - 158 to 168
+     - gain operands 158 to 165
+     - K written 161 to 168
+   * - 166 to 298
+     - pass B reads 166 to 293 (each word in two consecutive cycles),
+       operands 167 to 294, word p written at 172 + 2p
+     -
    * - 295 to 303
-     - weight terms (operands 295 to 302), next shift by 300
+     - weight-term operands 295 to 302
+     - weights written 298 to 305 (the last two in the next update's
+       cycles 0 and 1); exponent and shift at 303
+   * - 300 to 303
+     - next sample read at 300
+     - banks swap and regressor loaded at the end of 303
 
-so L = 2 holds the 304 cycles with the same pipeline, and only the weight
-terms of the last two cycles overlap the next update's first reads, which
-use the memories and not the lanes.
+so L = 2 holds the 304 cycles with the same pipeline.
 
 Separation uses the lanes for 16/L cycles per sample (four at L = 4): in
 cycle q of a sample lane l forms T_j for j = 4q + l, so one cycle covers two

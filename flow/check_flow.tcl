@@ -41,7 +41,17 @@ if {[catch {check_placement -verbose} message]} {
   lappend failures "placement: $message"
 }
 
-# Every supply pin on a grid that reaches the block pins
+# Every supply pin on its net, and each net a grid that reaches the block pins
+set floating 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      if {[incr floating] <= 10} {
+        lappend failures "grid: [$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+      }
+    }
+  }
+}
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net} message]} {
     lappend failures "grid $net: $message"

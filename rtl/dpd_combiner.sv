@@ -1,5 +1,5 @@
 // Separation combiner. It sums the lanes' products over the 16/L cycles of a pass, one cycle
-// behind the lanes: plainly for the denominator, and from Y 2^16 down for the error and for
+// behind the lanes, plainly for the denominator and from Y 2^16 down for the error and for
 // separation. For separation it also keeps each chain's pair sum SC_c, and in the cycle after
 // the last step forms the output word from Y 2^16 - (SC_0 + ... + SC_7) + SC_c.
 module dpd_combiner
@@ -36,7 +36,7 @@ module dpd_combiner
     return value[36:0];
   endfunction
 
-  // Pair stage: the two products of each chain, with the step's tag and Y
+  // Pair stage, the two products of each chain with the step's tag and Y
   // The tag has its own registers here, apart from the lane's copy of the same value.
   pair_t                 pair_i [PAIRS];
   pair_t                 pair_q [PAIRS];
@@ -142,7 +142,7 @@ module dpd_combiner
 
   // Output word
   // With the bias already in the total, RNE(x / 2^16) is the upper part of the sum, less one
-  // when the sum sits on a tie with an odd result; clearing that bit never moves the sum
+  // when the sum sits on a tie with an odd result. Clearing that bit never moves the sum
   // across a limit.
   function automatic logic [15:0] output_sample(input logic signed [40:0] total,
                                                 input pair_t chain);

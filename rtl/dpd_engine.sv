@@ -1,5 +1,5 @@
 // Processing engine of the separator. It runs the 256 RLS updates of a captured block and then
-// its separation: L lanes share a static schedule from the sequencer, read the matrix from one
+// its separation. L lanes share a static schedule from the sequencer, read the matrix from one
 // of two single-port memories and write the new matrix to the other, and hand their products to
 // the normalizer, the gain step and the separation combiner.
 module dpd_engine
@@ -180,21 +180,25 @@ module dpd_engine
   logic [255:0] matrix_rdata [2];
   logic [255:0] matrix_word;
 
-  for (genvar b = 0; b < 2; b++) begin : g_matrix
-    logic reading;
+  dpd_ram_matrix u_matrix_ram_0 (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .ce    (!matrix_bank ? matrix_rd_en : matrix_wr_en),
+    .we    (matrix_bank && matrix_wr_en),
+    .addr  (!matrix_bank ? matrix_rd_addr : matrix_wr_addr),
+    .wdata (matrix_wdata),
+    .rdata (matrix_rdata[0])
+  );
 
-    assign reading = matrix_bank == 1'(b);
-
-    dpd_ram_matrix u_matrix_ram (
-      .clk   (clk),
-      .rst_n (core_rst_n),
-      .ce    (reading ? matrix_rd_en : matrix_wr_en),
-      .we    (!reading && matrix_wr_en),
-      .addr  (reading ? matrix_rd_addr : matrix_wr_addr),
-      .wdata (matrix_wdata),
-      .rdata (matrix_rdata[b])
-    );
-  end
+  dpd_ram_matrix u_matrix_ram_1 (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .ce    (matrix_bank ? matrix_rd_en : matrix_wr_en),
+    .we    (!matrix_bank && matrix_wr_en),
+    .addr  (matrix_bank ? matrix_rd_addr : matrix_wr_addr),
+    .wdata (matrix_wdata),
+    .rdata (matrix_rdata[1])
+  );
 
   assign matrix_word = matrix_rdata[0] | matrix_rdata[1];
 

@@ -1,4 +1,4 @@
-// Command codes shared by the engine's sequencer and lanes
+// Command codes and arithmetic common to the engine's sequencer and lanes
 package dpd_engine_pkg;
 
   // What a lane does with the operands it loads in a cycle
@@ -13,17 +13,22 @@ package dpd_engine_pkg;
     KIND_WEIGHT   = 3'd7
   } lane_kind_e;
 
-  // Scale control of the write-back path: {left, amount}
+  // Scale control of the write-back path, {left, amount}
   typedef logic [6:0] scale_t;
 
   localparam scale_t SCALE_GAIN = {1'b0, 6'd16};
 
-  // Clamped shift for RNE(G 2^t): beyond these amounts the result is zero or saturates anyway
+  // Clamped shift for RNE(G 2^t), beyond which the result is zero or saturates anyway
   function automatic scale_t scale_control(input logic signed [11:0] exponent);
     if (exponent >= 0) begin
       return {1'b1, exponent > 34 ? 6'd34 : 6'(exponent)};
     end
     return {1'b0, exponent < -33 ? 6'd33 : 6'(-exponent)};
+  endfunction
+
+  // m from 6 to 12 as a one-hot select, bit k standing for m = 6 + k
+  function automatic logic [6:0] forget_select(input logic [3:0] forget);
+    return 7'd1 << (forget - 4'd6);
   endfunction
 
   // Position of the leading one, as a tree of two-way choices

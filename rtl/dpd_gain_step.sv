@@ -14,7 +14,7 @@ module dpd_gain_step
   output logic               clamped
 );
 
-  // Stage 1: exponents
+  // Stage 1, exponents
   // For es >= 0 the sum term is S normalized to bit 23, otherwise S 2^(E_pi + 8). Both are
   // (S 2^23) shifted right by 15 - E_pi + Ea.
   logic               positive;
@@ -56,7 +56,7 @@ module dpd_gain_step
     end
   end
 
-  // Stage 2: V = one + floor(S 2^q), then Dm and Ed
+  // Stage 2, V = one + floor(S 2^q), then Dm and Ed
   logic [57:0] shifted;
   logic [24:0] v_value;
   logic [15:0] dm_next;

@@ -1,5 +1,5 @@
 // One multiply-accumulate lane of the engine. Each cycle it loads a 20-bit and a 16-bit complex
-// operand; stage 1 forms the Booth partial products of the four real products and compresses
+// operand. Stage 1 forms the Booth partial products of the four real products and compresses
 // each part to a carry-save pair, and stage 2 adds the pair to the 48-bit accumulator. Products
 // of pass B, of the gain and of the weight terms go on through the write-back path, which rounds
 // the product by a power of two, subtracts it from the scaled entry or adds it to a weight, and
@@ -68,7 +68,7 @@ module dpd_lane
 
   typedef logic [47:0] row_t;
 
-  // Number helpers
+  // Arithmetic
   // RNE(y / 2^r) is floor((y + 2^(r-1) - 1 + y[r]) / 2^r) for r >= 1.
 
   // The 20-bit operand sat20(RNE((y + carry) / 2^12)), where y + carry is the renormalized
@@ -95,8 +95,8 @@ module dpd_lane
     return 20'($signed(value));
   endfunction
 
-  // floor(y / 2^r) and the bit that rounds it to nearest even; the rounding bit is added in
-  // the next stage, where it costs no extra adder
+  // floor(y / 2^r) and the bit that rounds it to nearest even. The rounding bit is added in
+  // the next stage, where it costs no extra adder.
   function automatic logic [32:0] below_guard(input logic [5:0] amount);
     logic [32:0] below;
     for (int b = 0; b < 33; b++) begin
@@ -119,6 +119,23 @@ module dpd_lane
     return {guard & (sticky | quotient[0]), 35'(quotient)};
   endfunction
 
+  // floor(M' / 2^m) and its rounding bit, with m as a one-hot select
+  function automatic logic [26:0] shift_forget(input logic signed [31:0] value,
+                                               input logic [6:0] select,
+                                               input logic [32:0] below);
+    logic signed [31:0] shifted;
+    logic signed [31:0] quotient;
+    logic               guard;
+    quotient = '0;
+    guard    = 1'b0;
+    for (int k = 0; k < 7; k++) begin
+      shifted  = value >>> (6 + k);
+      quotient = quotient | (shifted & {32{select[k]}});
+      guard    = guard | (select[k] & value[5 + k]);
+    end
+    return {guard & ((|(33'(value) & below)) | quotient[0]), quotient[25:0]};
+  endfunction
+
   // G 2^t for t >= 0. A result beyond 35 bits is clamped, which saturates the same way later.
   function automatic logic signed [34:0] shift_left(input logic signed [31:0] value,
                                                     input logic [5:0] amount);
@@ -132,7 +149,7 @@ module dpd_lane
     return 35'(value) <<< amount;
   endfunction
 
-  // Order key of a part's magnitude: {|x| or |x| - 1, sign}, so that |x| = key[31:1] + key[0]
+  // Order key of a part's magnitude, {|x| or |x| - 1, sign}, with |x| = key[31:1] + key[0]
   function automatic logic [31:0] magnitude_key(input logic signed [31:0] value);
     return {value[30:0] ^ {31{value[31]}}, value[31]};
   endfunction
@@ -243,21 +260,21 @@ module dpd_lane
   end
 
   // The update's shift and the block's m drive every shifter select, so each part has its own
-  // copy of them.
+  // copy of them, m as a one-hot select.
   (* keep *) logic signed [5:0] shift_i;
   (* keep *) logic signed [5:0] shift_q;
   (* keep *) logic              delta_i;
   (* keep *) logic              delta_q;
-  (* keep *) logic [3:0]        forget_i;
-  (* keep *) logic [3:0]        forget_q;
+  (* keep *) logic [6:0]        forget_i;
+  (* keep *) logic [6:0]        forget_q;
 
   always_ff @(posedge clk) begin
     shift_i  <= shift;
     shift_q  <= shift;
     delta_i  <= delta;
     delta_q  <= delta;
-    forget_i <= forget;
-    forget_q <= forget;
+    forget_i <= forget_select(forget);
+    forget_q <= forget_select(forget);
   end
 
   always_comb begin
@@ -374,7 +391,7 @@ module dpd_lane
     end
   end
 
-  // Stage 1: partial products to carry-save pairs
+  // Stage 1, partial products to carry-save pairs
   // conj(A) U flips the sign of both products with the Q part of A.
   row_t       pair_i_sum;
   row_t       pair_i_carry;
@@ -406,7 +423,7 @@ module dpd_lane
     mul_diagonal <= op_diagonal;
   end
 
-  // Pass A sums a row over 16 cycles; every other job takes the product alone
+  // Pass A sums a row over 16 cycles, and every other job takes the product alone.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mul_kind     <= KIND_IDLE;
@@ -419,7 +436,7 @@ module dpd_lane
     end
   end
 
-  // Stage 2: accumulate
+  // Stage 2, accumulate
   // The scale controls are static for a whole pass, so their sticky masks are decoded here.
   scale_t      acc_scale;
   logic [32:0] acc_below;
@@ -452,12 +469,14 @@ module dpd_lane
     end
   end
 
-  // Stage 5: scale the entry by 1 + 2^-m, shift the product by t
+  // Stage 5, scale the entry by 1 + 2^-m and shift the product by t
   // The base is M' + floor(M' / 2^m) in pass B, the weight in the weight terms, and zero for the
   // gain. Both rounding bits wait for the next stage's adder.
   logic [63:0]        stage_weight;
   logic signed [31:0] base_i;
   logic signed [31:0] base_q;
+  logic [26:0]        entry_part_i;
+  logic [26:0]        entry_part_q;
   logic [35:0]        entry_round_i;
   logic [35:0]        entry_round_q;
   logic [35:0]        product_round_i;
@@ -486,8 +505,10 @@ module dpd_lane
       base_i = stage_weight[31:0];
       base_q = stage_weight[63:32];
     end
-    entry_round_i   = shift_round(entry_scaled_i, 6'(forget_i), forget_below);
-    entry_round_q   = shift_round(entry_scaled_q, 6'(forget_q), forget_below);
+    entry_part_i    = shift_forget(entry_scaled_i, forget_i, forget_below);
+    entry_part_q    = shift_forget(entry_scaled_q, forget_q, forget_below);
+    entry_round_i   = {entry_part_i[26], 35'($signed(entry_part_i[25:0]))};
+    entry_round_q   = {entry_part_q[26], 35'($signed(entry_part_q[25:0]))};
     product_round_i = shift_round(acc_i[31:0], acc_scale[5:0], acc_below);
     product_round_q = shift_round(acc_q[31:0], acc_scale[5:0], acc_below);
     if (acc_scale[6]) begin
@@ -525,7 +546,7 @@ module dpd_lane
     end
   end
 
-  // Stage 6: subtract from the entry or add to the weight, saturate
+  // Stage 6, subtract from the entry or add to the weight, and saturate
   // In pass B, H - RNE(G 2^t) = H + ~q + 1 - r, so the product arrives inverted and the low
   // term carries the entry's rounding bit plus 1 - r. The diagonal's imaginary part is written
   // as zero and never counts as saturated.
@@ -552,7 +573,7 @@ module dpd_lane
   assign matrix_saturated = wb_pass_b && (new_i[32] || (new_q[32] && !wb_diagonal));
   assign weight_saturated = wb_weight && (new_i[32] || new_q[32]);
 
-  // Stage 7: hold the result and track the largest parts and the smallest diagonal
+  // Stage 7, hold the result and track the largest parts and the smallest diagonal
   logic held_pass_b;
   logic held_diagonal;
 

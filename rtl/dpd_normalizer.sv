@@ -1,5 +1,5 @@
 // Normalizer of pi and of the error. As each group of pass A rows completes, we scale the lanes'
-// sums by 1 + 2^-m into B, shift them into a queue and OR their magnitudes together; the
+// sums by 1 + 2^-m into B, shift them into a queue and OR their magnitudes together. The
 // leading one of that OR gives the shift sp. The queue then comes out one group per cycle
 // through the rounding shifters into PI. The error F takes the same path through the first
 // shifter into EPS.
@@ -47,17 +47,25 @@ module dpd_normalizer
     logic [40:0] below;
   } control_t;
 
-  // B = A + RNE(A / 2^m)
-  function automatic wide_t scale(input logic signed [47:0] value, input logic [3:0] amount,
+  // B = A + RNE(A / 2^m), with m as a one-hot select so that the shift is a single AND-OR
+  function automatic wide_t scale(input logic signed [47:0] value, input logic [6:0] select,
                                   input logic [11:0] below);
     wide_t sum;
+    wide_t shifted;
     wide_t quotient;
+    logic  guard;
     sum      = value[40:0];
-    quotient = sum >>> amount;
-    return sum + quotient + 41'(sum[amount - 4'd1] & ((|(sum[11:0] & below)) | quotient[0]));
+    quotient = '0;
+    guard    = 1'b0;
+    for (int k = 0; k < 7; k++) begin
+      shifted  = sum >>> (6 + k);
+      quotient = quotient | (shifted & {41{select[k]}});
+      guard    = guard | (select[k] & sum[5 + k]);
+    end
+    return sum + quotient + 41'(guard & ((|(sum[11:0] & below)) | quotient[0]));
   endfunction
 
-  // A value with the leading one of |x|, without the carry of a negation: for negative x the
+  // A value with the leading one of |x|, without the carry of a negation. For negative x the
   // inverted bits lose one only when |x| is a power of two, and then we shift them up.
   function automatic wide_t magnitude_bits(input wide_t value);
     wide_t inverted;
@@ -106,13 +114,13 @@ module dpd_normalizer
     return rounded == 16'h8000 ? 16'h8001 : rounded;
   endfunction
 
-  // The block's m, and the sticky mask of the scaling decoded from it, once for each lane
-  (* keep *) logic [3:0]  forget_copy [LANES];
-  (* keep *) logic [11:0] forget_below [LANES];
+  // The block's m decoded once for each lane, into a shift select and the scaling's sticky mask
+  logic [6:0]  forget_shift [LANES];
+  logic [11:0] forget_below [LANES];
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      forget_copy[l] <= forget[l];
+      forget_shift[l] <= forget_select(forget[l]);
       for (int b = 0; b < 12; b++) begin
         forget_below[l][b] <= b + 1 < int'(forget[l]);
       end
@@ -137,8 +145,8 @@ module dpd_normalizer
       queue_q[g] <= queue_q[g + 1];
     end
     for (int l = 0; l < LANES; l++) begin
-      queue_i[GROUPS - 1][l] <= scale(acc_i[l], forget_copy[l], forget_below[l]);
-      queue_q[GROUPS - 1][l] <= scale(acc_q[l], forget_copy[l], forget_below[l]);
+      queue_i[GROUPS - 1][l] <= scale(acc_i[l], forget_shift[l], forget_below[l]);
+      queue_q[GROUPS - 1][l] <= scale(acc_q[l], forget_shift[l], forget_below[l]);
     end
   end
 

@@ -1,4 +1,4 @@
-// Regressor builder: holds x(n), x(n-1) and y(n) of the sample being worked on
+// Regressor builder, holding x(n), x(n-1) and y(n) of the sample being worked on
 module dpd_regressor (
   input  logic         clk,
   input  logic         test_enable,
@@ -31,7 +31,7 @@ module dpd_regressor (
     y        <= fb_data;
   end
 
-  // Taps: 2c is chain c now, 2c + 1 chain c one sample earlier
+  // Tap 2c is chain c now, tap 2c + 1 the same chain one sample earlier
   always_comb begin
     for (int c = 0; c < 8; c++) begin
       u[2*c]     = current[32*c +: 32];

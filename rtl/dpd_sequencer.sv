@@ -106,8 +106,8 @@ module dpd_sequencer
   } op_t;
 
   // Lane work for the operands loaded in a cycle. In pass A at L = 2 each group of 16 words is
-  // read twice, lane l taking entry l and then entry l + 2; in pass B at L = 2 each word is read
-  // in two consecutive cycles so that its four new entries are written together.
+  // read twice, lane l taking entry l and then entry l + 2. In pass B at L = 2 each word is read
+  // in two consecutive cycles, so that its four new entries are written together.
   function automatic op_t decode_op(input int cycle);
     op_t op;
     int  step;
@@ -323,7 +323,7 @@ module dpd_sequencer
 
   // Per-lane copies
   // Each lane has its own copy of every control register, so that no register fans out to all
-  // lanes; the keep attribute stops synthesis from merging the copies.
+  // lanes. The keep attribute marks the copies that synthesis must not merge.
   (* keep *) lane_kind_e        kind_copy [LANES];
   (* keep *) logic [3:0]        index_copy [LANES];
   (* keep *) logic              first_copy [LANES];
@@ -419,7 +419,7 @@ module dpd_sequencer
   end
 
   // Exponents of the update
-  // E' = E - s for the update's own work; pi takes E' - 3 + sp.
+  // The update works with E' = E - s, and pi has E' - 3 + sp.
   always_ff @(posedge clk) begin
     if (running && !lead_in && cycle == 9'd0) begin
       e_work <= delta ? DELTA_EXPONENT : 10'(matrix_exponent) - 10'(matrix_shift);
@@ -430,8 +430,8 @@ module dpd_sequencer
   end
 
   // Next shift from the largest new entry, and the spread note
-  // The lanes' trackers are reduced over three cycles: each lane's larger part, the largest
-  // across lanes, and its magnitude.
+  // The lanes' trackers are reduced over three cycles, to each lane's larger part, then the
+  // largest across lanes, then its magnitude.
   logic [31:0]        lane_key [LANES];
   logic signed [31:0] lane_low [LANES];
   logic [31:0]        key_tree [LANES];
@@ -510,7 +510,7 @@ module dpd_sequencer
   end
 
   // Matrix accesses, driven a cycle before they reach the macro
-  // The banks swap before the next update's first read; pass B writes the other bank.
+  // The banks swap before the next update's first read, and pass B writes the other bank.
   int         read_cycle;
   int         write_step;
 

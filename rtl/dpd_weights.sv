@@ -16,7 +16,7 @@ module dpd_weights
 
   localparam int GROUPS = 16 / LANES;
 
-  // Lane l writes W_(L g + l); the core reset clears every weight
+  // Lane l writes W_(L g + l), and the core reset clears every weight
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic        group_clock;
     logic [63:0] group_w [LANES];

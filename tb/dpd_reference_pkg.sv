@@ -37,9 +37,9 @@ package dpd_reference_pkg;
     return x;
   endfunction
 
-  // RNE(x / 2^sh); for sh <= 0 an exact left shift. A left shift that would leave
-  // the 64-bit range is clamped to 2^61, which every later saturation still sees
-  // as far out of range.
+  // RNE(x / 2^sh), or an exact left shift for sh <= 0. A left shift that would
+  // leave the 64-bit range is clamped to 2^61, which every later saturation still
+  // sees as far out of range.
   function automatic longint scale(input longint x, input int sh);
     longint q;
     longint r;
@@ -115,7 +115,7 @@ package dpd_reference_pkg;
       flag_weight = 0;
     endfunction
 
-    // keep-P decision at a block's first update; returns 1 when P is kept
+    // keep-P decision at a block's first update, 1 when P is kept
     function bit begin_block(input bit keep);
       bit kept;
       kept = keep && p_valid && !spread;

@@ -99,7 +99,7 @@ module dpd_separator_tb;
     .scan_out(scan_out)
   );
 
-  // clocks: cfg_clk rises with every second rising edge of clk
+  // clocks, with cfg_clk rising on every second rising edge of clk
   real period_ns = 0.0;
   longint cyc = 0;
 
@@ -424,7 +424,7 @@ module dpd_separator_tb;
     e = epoch_at(b);
     if (a < core_rise[e] + 8) begin
       if (a >= core_fall[e] + 8 && b <= core_rise[e]) begin
-        // in reset: WEIGHTS_STABLE is not defined there
+        // WEIGHTS_STABLE is not defined in reset
         status_in_reset++;
         if (val[0] !== 1'b1 || val[2:1] !== 2'b00 || val[5:4] !== 2'b00 || val[31:6] !== '0)
           fail($sformatf("STATUS read %h while the core is in reset", val));
@@ -529,7 +529,7 @@ module dpd_separator_tb;
     status_field("STARTS_ACCEPTED", 0, a, b, val[31:24]);
   endfunction
 
-  // weights: a version is block * 512 + update, -1 is zero
+  // weight versions, numbered block * 512 + update, and -1 for zero
   function automatic longint weight_part(input int version, input int j, input bit q);
     if (version < 0)
       return 0;
@@ -823,7 +823,7 @@ module dpd_separator_tb;
     fb_data = fd;
   end
 
-  // separated output: sep_ready and the checks of every word
+  // separated output, sep_ready and the checks of every word
   int ready_mode = 0;
   int ready_percent = 100;
   int out_block = 0;
@@ -929,7 +929,7 @@ module dpd_separator_tb;
     prev_data = sd;
   end
 
-  // AXI4-Lite master: drive a quarter into the cfg_clk cycle, sample three quarters in
+  // AXI4-Lite master, driving a quarter into the cfg_clk cycle and sampling three quarters in
   bit wr_expect_b = 0;
   bit rd_expect_r = 0;
 
@@ -1165,7 +1165,6 @@ module dpd_separator_tb;
     end
   endfunction
 
-
   function automatic logic [31:0] merge_bytes(input logic [31:0] old, input logic [31:0] data, input logic [3:0] strb);
     logic [31:0] v;
     for (int k = 0; k < 4; k++)
@@ -1173,7 +1172,7 @@ module dpd_separator_tb;
     return v;
   endfunction
 
-  // expected response of a write; updates the register view when it is taken
+  // expected response of a write, which also updates the register view when it is taken
   function automatic logic [1:0] write_effect(input logic [7:0] addr, input logic [31:0] data,
                                               input logic [3:0] strb, input longint t_hs, input bit apply);
     logic [31:0] v;
@@ -1195,8 +1194,6 @@ module dpd_separator_tb;
     end
     return OKAY;
   endfunction
-
-
 
   // Every transfer runs in one of two channel processes, and callers only post
   // requests, so that the simulator builds each transfer and its checks once.
@@ -1232,8 +1229,8 @@ module dpd_separator_tb;
   longint rd_t_ar2 = 0;
   longint rd_t_r2 = 0;
 
-  // A second transfer waits at the port while the first response is held back;
-  // the bank takes one write and one read at a time.
+  // A second transfer waits at the port while the first response is held back,
+  // because the bank takes one write and one read at a time.
   task automatic write_pair_transfer(input int hold, output bit ok);
     bit b1_taken;
     bit aw2_done;
@@ -1719,9 +1716,9 @@ module dpd_separator_tb;
     zero_from = 256;
     zero_to = 256;
     noise = 4;
-    // chains 0 and 1 nearly equal and cancelling at the receiver, so that a
-    // separated output passes full scale; chain 7 is weak behind a gain of 12,
-    // beyond the weights' range of 8
+    // Chains 0 and 1 are nearly equal and cancel at the receiver, so that a
+    // separated output passes full scale. Chain 7 is weak behind a gain of 12,
+    // beyond the weights' range of 8.
     if (kind == 1) begin
       correlated = 1;
       chain_scale[0] = 512;
@@ -1747,7 +1744,7 @@ module dpd_separator_tb;
              b, blk_m[b], blk_d[b], blk_keep[b], blk_restart[b], blk_sp_low[b], blk_t_low[b], blk_t_high[b], f[0], f[1], f[2], f[3]);
   endfunction
 
-  // bring-up: both resets at their minimum length, then an access in the first cycle after
+  // both resets at their minimum length, then an access in the first cycle after
   task automatic bring_up();
     logic [31:0] data;
     longint t_r;
@@ -2194,7 +2191,7 @@ module dpd_separator_tb;
     weight_pair(pick(R_MAIN, 16), 0);
     busy_for(1500, 4'b0011, 100, 300);
 
-    // a long core reset: status shows it and START is refused with SLVERR
+    // a long core reset, shown in STATUS, with START refused by SLVERR
     core_reset_begin();
     wait_cycles(30);
     reg_read(A_STATUS);
@@ -2210,9 +2207,9 @@ module dpd_separator_tb;
     wait_cycles(40);
     reg_read(A_STATUS);
 
-    // keep-P after a core reset starts from delta I; the only sample since came in
+    // Keep-P after a core reset starts from delta I. The only sample since came in
     // the first cycle after the reset pin rose, while the core was still in reset,
-    // so x(-1) is zero
+    // so x(-1) is zero.
     start_block(b2, 1);
     wait_capture(b2);
     start_block(b3, 1);
@@ -2220,8 +2217,8 @@ module dpd_separator_tb;
     busy_until_words(b2, 256, 4'b0011, 1500, 4000);
     busy_until_words(b3, 90 + pick(R_MAIN, 60), 4'b0011, 1500, 4000);
 
-    // core reset while bank 1 separates and the output buffer is full; one sample
-    // in the third cycle after it becomes x(-1)
+    // A core reset while bank 1 separates and the output buffer is full. One
+    // sample in the third cycle after it becomes x(-1).
     ready_mode = 2;
     wait_cycles(pick_range(R_MAIN, 20, 60));
     ref_hold = 1;
@@ -2337,7 +2334,7 @@ module dpd_separator_tb;
     configure(8, 0, 0);
     ref_hold = 1;
 
-    // the write's address and data reach the port at edge issue; the reset pin falls at issue + k
+    // The write's address and data reach the port at edge issue, and the reset pin falls at issue + k.
     for (int k = -8; k <= 10; k++) begin
       cfg_drive_point();
       issue = cyc + 9;

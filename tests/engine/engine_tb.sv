@@ -124,8 +124,8 @@ module dpd_engine_tb #(
     cycle <= cycle + 1;
   end
 
-  // Capture side stand-in: every block is captured in advance; like the capture writer, the
-  // engine's bank and its settings move on at release
+  // Capture side stand-in. Every block is captured in advance, and as with the capture writer
+  // the engine's bank and its settings move on at release.
   int engine_block = 0;
   logic taken = 1'b0;
 

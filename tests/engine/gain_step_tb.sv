@@ -1,4 +1,4 @@
-// Unit test of dpd_gain_step: every mantissa Dm, then random sums and exponents
+// Unit test of dpd_gain_step over every mantissa Dm, then random sums and exponents
 `timescale 1ns / 1ps
 
 module dpd_gain_step_tb;

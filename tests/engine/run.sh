@@ -10,6 +10,13 @@ here=$root/tests/engine
 python=${PYTHON_EXE:-python3}
 threads=${THREADS:-4}
 
+# The kit has no simulation model of its LVT clock gate cell, so the test brings its own
+ICG_MODEL=${ICG_MODEL:-$here/icg_cell_model.sv}
+if [ ! -f "$ICG_MODEL" ]; then
+  echo "engine: FAIL (set ICG_MODEL to a simulation model of ICGx1_ASAP7_75t_L)"
+  exit 1
+fi
+
 lanes_list=("$@")
 if [ ${#lanes_list[@]} -eq 0 ]; then
   lanes_list=(4 2)
@@ -22,6 +29,7 @@ cases=(
   "full_m6_keep1 3 30"
   "zeros_m12_keep1 5 0"
   "saturation 31 0"
+  "forget 5 10"
 )
 
 # Vectors from the bit-exact model, with the per-update weights and block fields as hex
@@ -29,8 +37,8 @@ mkdir -p "$build/vectors"
 for entry in "${cases[@]}"; do
   read -r name count stall <<< "$entry"
   folder=$build/vectors/$name
-  if [ "$name" = saturation ]; then
-    (cd "$root" && "$python" -m tests.engine.saturation_vectors "$folder") > /dev/null
+  if [ "$name" = saturation ] || [ "$name" = forget ]; then
+    (cd "$root" && "$python" -m tests.engine.extra_vectors "$name" "$folder") > /dev/null
     continue
   fi
   (cd "$root" && "$python" -m model.vectors --case "$name" --blocks "$count" --out "$build/vectors") > /dev/null
@@ -58,12 +66,6 @@ sources="$rtl/dpd_engine_pkg.sv $rtl/dpd_clock_gate.sv $rtl/dpd_ram_matrix.sv
   $rtl/models/fakeram7_64x256.sv $rtl/dpd_lane.sv $rtl/dpd_gain_step.sv $rtl/dpd_normalizer.sv
   $rtl/dpd_combiner.sv $rtl/dpd_regressor.sv $rtl/dpd_weights.sv $rtl/dpd_sequencer.sv
   $rtl/dpd_engine.sv $rtl/dpd_output_buffer.sv"
-
-# The kit's clock gate cell has no model here; ICG_MODEL names a simulation model of it
-if [ -z "${ICG_MODEL:-}" ] || [ ! -f "$ICG_MODEL" ]; then
-  echo "engine: FAIL (set ICG_MODEL to a simulation model of ICGx1_ASAP7_75t_L)"
-  exit 1
-fi
 
 failed=0
 

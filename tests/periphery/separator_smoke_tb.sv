@@ -4,6 +4,7 @@
 
 module separator_smoke_tb;
 
+  localparam int LANES = 2;
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
@@ -41,7 +42,9 @@ module separator_smoke_tb;
   always #1 clk = !clk;
   always #2 cfg_clk = !cfg_clk;
 
-  dpd_separator dut (
+  dpd_separator #(
+    .LANES (LANES)
+  ) dut (
     .clk           (clk),
     .cfg_clk       (cfg_clk),
     .rst_n         (rst_n),
@@ -281,7 +284,7 @@ module separator_smoke_tb;
     end
 
     read(8'h00, data, response);
-    if (data !== 32'd4 || response !== OKAY) begin
+    if (data !== 32'(LANES) || response !== OKAY) begin
       fail("INFO");
     end
     read_status(status);

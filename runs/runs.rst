@@ -1,0 +1,64 @@
+Run table
+=========
+
+Each row is one run of the flow or of the sign-off command that decided
+something. WNS and TNS are setup slack at SS with OCV, uncertainty, scan
+flops and clock gates, on ideal clocks before the tree; hold is before any
+hold repair; overflow is global routing's total on M1 to M7 at placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Cell area (um2)
+     - Cells
+     - Record
+   * - synth-l4
+     - working tree, 2026-12-22 21:16
+     - synthesis, LANES = 4
+     -
+     -
+     -
+     -
+     - 12,533.5
+     - 100,824
+     - lanes.rst
+   * - synth-l2
+     - working tree, 2026-12-22 22:05
+     - synthesis, LANES = 2
+     -
+     -
+     -
+     -
+     - 9,135.9
+     - 70,875
+     - lanes.rst
+   * - place-l4
+     - working tree, 2026-12-22 22:02
+     - placement, LANES = 4
+     - -471.7
+     - -1,278,847
+     - -40.8
+     - not recorded
+     - 15,692.2
+     - 127,506
+     - place-first.rst
+   * - place-l2
+     - 2d0e184
+     - placement, LANES = 2
+     - -413.0
+     - -482,679
+     - -40.4
+     - 0
+     - 11,541.5
+     - 87,082
+     - place-first.rst
+
+Cells after placement count every placed standard cell but taps, including
+the port and repair buffers and the scan flops.
