@@ -29,10 +29,11 @@ placement. The block is **not signed off**.
 
 ## Targets and results
 
-Figures come from commit 2d0e184 for synthesis and placement (run
-place-l2 in the run table) and from the commit after it that this README
-describes for the testbench and mutants, as the last column says. All
-timing is at SS with OCV and uncertainty, on ideal clocks before the tree.
+Synthesis and placement figures come from commit 2d0e184 (run place-l2
+in the run table); the testbench, mutant and model figures from commit
+24fb4d2, whose RTL differs from 2d0e184's in the engine's later timing
+edits. All timing is at SS with OCV and uncertainty, on ideal clocks
+before the tree.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
