@@ -67,10 +67,10 @@ proc corner_libs {corner {vts {}}} {
   return $files
 }
 
-# Cells kept out of mapping and repair. The Q-output flops and the
-# asynchronous flop have no scan twin, and the x1p/xp cells are the
-# platform's own exclusions for pin access.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*}
+# Cells kept out of mapping and repair. DFFHQx4 and the asynchronous
+# flop have no scan twin, and the x1p/xp cells are the platform's own
+# exclusions for pin access.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*}
 set synth_dont_use [concat $dont_use_cells {SDF*_ASAP7_75t_* ICG*_ASAP7_75t_*}]
 
 # Cells with fixed roles
@@ -83,3 +83,4 @@ set buffer_cell BUFx2_ASAP7_75t_$primary_vt
 set signal_layer_min M2
 set signal_layer_max M7
 set clock_layer_min M4
+set grid_layers {M8 M9}
