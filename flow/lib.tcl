@@ -49,7 +49,7 @@ proc um_to_dbu {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# Every macro of one master, by instance name
+# Every macro of one master
 proc macros_of {master_name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -57,7 +57,7 @@ proc macros_of {master_name} {
       lappend found $inst
     }
   }
-  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+  return $found
 }
 
 # The SRAM of each role in sram_roles, checked against the netlist

@@ -3,6 +3,11 @@ source $::env(FLOW_DIR)/lib.tcl
 read_stage scan
 read_kit_views
 read_sdc $::env(SDC_FILE)
+
+# The test enables are left free until the reports. Held at 0 they are
+# constants that repair_design passes over, and the scan enable then
+# drives every scan flop from one buffer.
+unset_case_analysis [get_ports {scan_en test_mode}]
 set_wire_parasitics
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
@@ -25,7 +30,7 @@ repair_tie_fanout -separation 2 $tie_high_cell/H
 # Global placement, timing driven with one net reweighting at 30%
 # overflow. Each reweighting repairs and rebuffers every failing net,
 # which took 15 minutes at 100,000 cells and -0.47 ns. Routability mode
-# is left off: global routing shows no overflow without it.
+# is off, and the congestion estimate below shows whether it is needed.
 global_placement -timing_driven -timing_driven_net_reweight_overflow 30 \
   -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 step_done "global placement"
@@ -41,8 +46,9 @@ global_connect
 step_done "detailed placement"
 
 # Timing at SS with ideal clocks: the tree is not built yet
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1 > $out/worst_paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $out/hold_paths.rpt
 check_setup -verbose > $out/check_setup.rpt

@@ -39,8 +39,8 @@ set sram_roles {
   ref_b1_hi fakeram_256x128 {u_ref_ram_b1_hi\.}
   fb_b0 fakeram7_256x32 {u_fb_ram_b0\.}
   fb_b1 fakeram7_256x32 {u_fb_ram_b1\.}
-  mat_b0 fakeram7_64x256 {g_matrix\\?\[0\\?\]\.u_matrix_ram\.}
-  mat_b1 fakeram7_64x256 {g_matrix\\?\[1\\?\]\.u_matrix_ram\.}
+  mat_b0 fakeram7_64x256 {u_matrix_ram_0\.}
+  mat_b1 fakeram7_64x256 {u_matrix_ram_1\.}
 }
 
 # South edge pins from west to east, in the DPD cluster's order
@@ -67,10 +67,10 @@ proc corner_libs {corner {vts {}}} {
   return $files
 }
 
-# Cells kept out of mapping and repair. DFFHQx4 and the asynchronous
-# flop have no scan twin, and the x1p/xp cells are the platform's own
-# exclusions for pin access.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*}
+# Cells kept out of mapping and repair. The Q-output flops and the
+# asynchronous flop have no scan twin, and the x1p/xp cells are the
+# platform's own exclusions for pin access.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*}
 set synth_dont_use [concat $dont_use_cells {SDF*_ASAP7_75t_* ICG*_ASAP7_75t_*}]
 
 # Cells with fixed roles
@@ -83,4 +83,3 @@ set buffer_cell BUFx2_ASAP7_75t_$primary_vt
 set signal_layer_min M2
 set signal_layer_max M7
 set clock_layer_min M4
-set grid_layers {M8 M9}

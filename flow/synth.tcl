@@ -16,7 +16,6 @@ foreach macro $macro_masters {
   lappend slang_args --blackboxed-module $macro
 }
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
-setattr -unset init
 hierarchy -check -top $design_name
 
 # Generic synthesis with Booth multipliers and Kogge-Stone carry chains

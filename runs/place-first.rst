@@ -68,3 +68,13 @@ raised to 1.10 at both ends in the constraints, the same database passed
 lock, placement (taps), exceptions, constrained and sdc in both modes.
 Placement itself ran with the earlier derate, which does not change setup
 at SS on the SRAM paths.
+
+Run place-l2b, from a clean run of the engine's later RTL (commit 3946e02)
+with the flow scripts that find the matrix macros under their new instance
+names and leave scan_en free during repair, placed at -508.8 ps (TNS
+-496,829 ps, 85,545 cells, no overflow, no slew, capacitance or fanout
+violation). The worst group is again the lanes' operand select (-528 ps on
+op_a_q), then the scale stage, the normalizer, the totals and the matrix
+write data. The flow checks, the floorplan check and the early sign-off
+run passed on it. The older flow scripts do not floorplan this RTL, because
+the matrix wrappers were renamed.

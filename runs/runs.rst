@@ -60,5 +60,16 @@ hold repair; overflow is global routing's total on M1 to M7 at placement.
      - 87,082
      - place-first.rst
 
+   * - place-l2b
+     - 3946e02 with the flow scripts of the next commit
+     - placement, LANES = 2
+     - -508.8
+     - -496,829
+     - -40.5
+     - 0
+     - 11,453.3
+     - 85,545
+     - place-first.rst
+
 Cells after placement count every placed standard cell but taps, including
 the port and repair buffers and the scan flops.

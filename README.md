@@ -47,7 +47,7 @@ before the tree.
 | Cells | about 50,000 (planned size) | 70,875 synthesized, 87,082 placed | synth-l2, place-l2 | over the estimate |
 | Starting utilization | 53% | 53.0% | place-l2 floorplan check | closed |
 | Aspect ratio | 1.6 | 1.600 (244.9 x 153.1 um die) | place-l2 floorplan check | closed |
-| Placed setup slack | no worse than -44 ps (5% of the period) | -413.0 ps, TNS -482,679 ps | place-l2 | **open** |
+| Placed setup slack | no worse than -44 ps (5% of the period) | -413.0 ps on 2d0e184 (place-l2); -508.8 ps on the current RTL (place-l2b) | place-l2, place-l2b | **open** |
 | Global route overflow at placement | 0 | 0 | place-l2 | closed |
 | SLVT share | at most 32% of cells | 4.2% | place-l2 | closed |
 | Routing, sign-off timing, IR drop, DRC, LVS | the specification's limits | not run | | open, next milestone |
@@ -65,7 +65,7 @@ which finds no routing overflow.
 
 Open:
 
-- Placed timing misses the milestone's bound by about 370 ps. The worst
+- Placed timing misses the milestone's bound by 370 to 465 ps. The worst
   paths are the lanes' operand stage at two lanes (half select, renormalizing
   shift and rounding in one stage), the pi and error normalizers, the
   separation sum, the matrix write data and the weight readback into the
