@@ -299,6 +299,17 @@ fixed weighted sum of the chains' two taps with a little noise.
 The run table in the model's records gives the measured figures; the worst
 weight error is near -70 dB, in the silent-chain case at m = 6.
 
+The limits do not hold after an all-zero stretch of middling length with
+KEEP_P set. A stretch of a few blocks grows P without saturating it, so the
+next block at full level keeps the grown matrix. In the model's case of
+three all-zero blocks at m = 6 followed by full-level blocks, that block's
+weight error is +31 dB, WEIGHT_SATURATED is set in 222 of its updates and
+DENOMINATOR_CLAMPED in 183, and the block after it is back at -34 dB. The
+test set's short (two blocks) and long (32 blocks) stretches miss this
+length, so it is listed as an open weakness of the keep-P rule rather than
+covered by the limits above. Software that keeps P across idle periods
+should clear KEEP_P after one.
+
 Update schedule
 ---------------
 
@@ -319,18 +330,20 @@ earlier):
    * - 0
      - memory address and control registered at the macro
    * - 1
-     - read data out of the macro, registered
+     - read data out of the macro, half select and renormalize by s, into
+       each lane's renormalized-entry register
    * - 2
-     - renormalize by s, round to the 20-bit operand, into each lane's
-       operand register
+     - round to the 20-bit operand, into each lane's operand register
    * - 3
      - multiplier stage 1
    * - 4
      - multiplier stage 2 and the 48-bit accumulate
    * - 5, 6
      - pass B write-back: scale and round, then subtract and saturate into
-       the write data register at the macro
+       each lane's result register
    * - 7
+     - the write data register at the macro
+   * - 8
      - the write
 
 The table at L = 4 (cycle 0 is the update's first cycle; cycles of the next
@@ -362,22 +375,22 @@ update continue at 176):
    * - 79 to 88
      -
      - gain step, R at the end of 88 (ten cycles after S)
-   * - 90 to 96
+   * - 90 to 97
      - gain operands 90 to 93
-     - K rounded and written 93 to 96
-   * - 94 to 157
+     - K rounded and written 94 to 97
+   * - 95 to 158
      - pass B reads
      -
-   * - 95 to 162
-     - pass B operands 95 to 158, write-back, writes in cycles 99 to 162
-     - max and spread tracked on every write
-   * - 159 to 165
-     - weight-term operands 159 to 162
-     - weights written 162 to 165
-   * - 163 to 167
+   * - 96 to 164
+     - pass B operands 96 to 159, write-back, writes in cycles 101 to 164
+     - max and spread tracked on every result
+   * - 160 to 167
+     - weight-term operands 160 to 163
+     - weights written 164 to 167
+   * - 164 to 168
      -
-     - max reduced, s_req and the spread note at 166, exponent and shift
-       at 167
+     - max reduced, s_req and the spread note at 167, exponent and shift
+       at 168
    * - 172 to 175
      - reference and feedback read of the next sample at 172
      - matrix banks swap at the end of 175, regressor loaded at the end
@@ -416,17 +429,17 @@ At L = 2 each word is read twice and lane l takes entries l and l + 2:
    * - 147 to 156
      -
      - gain step, R at the end of 156
-   * - 158 to 168
+   * - 158 to 169
      - gain operands 158 to 165
-     - K written 161 to 168
+     - K written 162 to 169
    * - 166 to 298
      - pass B reads 166 to 293 (each word in two consecutive cycles),
-       operands 167 to 294, word p written at 172 + 2p
+       operands 167 to 294, word p written at 173 + 2p
      -
    * - 295 to 303
      - weight-term operands 295 to 302
-     - weights written 298 to 305 (the last two in the next update's
-       cycles 0 and 1); exponent and shift at 303
+     - weights written 299 to 306 (the last three in the next update's
+       cycles 0 to 2); exponent and shift at 303
    * - 300 to 303
      - next sample read at 300
      - banks swap and regressor loaded at the end of 303

@@ -140,6 +140,7 @@ module dpd_engine
     .max_key_i               (max_key_i),
     .max_key_q               (max_key_q),
     .min_diagonal            (min_diagonal),
+    .flag_matrix_saturated   (flag_matrix_saturated),
     .engine_busy             (engine_busy),
     .weights_stable          (weights_stable),
     .p_valid                 (p_valid),

@@ -1,9 +1,10 @@
 // One multiply-accumulate lane of the engine. Each cycle it loads a 20-bit and a 16-bit complex
-// operand. Stage 1 forms the Booth partial products of the four real products and compresses
-// each part to a carry-save pair, and stage 2 adds the pair to the 48-bit accumulator. Products
-// of pass B, of the gain and of the weight terms go on through the write-back path, which rounds
-// the product by a power of two, subtracts it from the scaled entry or adds it to a weight, and
-// saturates. In pass B we also track the largest new entry and the smallest diagonal.
+// operand, the matrix entries renormalized in the cycle before. Stage 1 forms the Booth partial
+// products of the four real products and compresses each part to a carry-save pair, and stage 2
+// adds the pair to the 48-bit accumulator. Products of pass B, of the gain and of the weight
+// terms go on through the write-back path, which rounds the product by a power of two,
+// subtracts it from the scaled entry or adds it to a weight, and saturates. In pass B we also
+// track the largest new entry and the smallest diagonal.
 module dpd_lane
   import dpd_engine_pkg::*;
 #(
@@ -19,11 +20,11 @@ module dpd_lane
   input  logic               cmd_upper,
   input  logic               cmd_diagonal,
 
-  // Matrix entry whose read data is valid in this cycle
+  // Matrix entry whose read data leave the macros in this cycle, a cycle before its command
   input  logic               entry_half,
   input  logic               entry_diagonal,
 
-  // Settings of the update and the block
+  // Settings of the update (delta and shift valid from the update's cycle 1) and of the block
   input  logic               delta,
   input  logic signed [5:0]  shift,
   input  logic [3:0]         forget,
@@ -49,7 +50,7 @@ module dpd_lane
   output lane_kind_e         acc_kind,
   output logic [3:0]         acc_index,
 
-  // Write-back result in stage 6, and held for one cycle after it
+  // Write-back result registered in stage 7, and held for one cycle after it
   output logic [63:0]        result,
   output lane_kind_e         result_kind,
   output logic [3:0]         result_index,
@@ -244,9 +245,11 @@ module dpd_lane
     compress(level5[0], level5[1], level5[2], sum, carry);
   endfunction
 
-  // Renormalizer
+  // Renormalizer, in the cycle before the operand stage
   // M' is M 2^s, or RNE(M / 2) = (M >>> 1) + carry for s = -1. The first update of a block that
-  // starts from delta I reads 2^29 on the diagonal and zero elsewhere instead of the memory.
+  // starts from delta I reads 2^29 on the diagonal and zero elsewhere instead of the memory. The
+  // entry comes straight from the macros' read data, and the half select, delta and shift that
+  // go with it are valid in the same cycle, one cycle ahead of the command that uses it.
   logic [63:0]        entry_word;
   logic signed [31:0] shifted_i;
   logic signed [31:0] shifted_q;
@@ -259,45 +262,49 @@ module dpd_lane
     assign entry_word = entry[entry_half];
   end
 
-  // The update's shift and the block's m drive every shifter select, so each part has its own
-  // copy of them, m as a one-hot select.
-  (* keep *) logic signed [5:0] shift_i;
-  (* keep *) logic signed [5:0] shift_q;
-  (* keep *) logic              delta_i;
-  (* keep *) logic              delta_q;
-  (* keep *) logic [6:0]        forget_i;
-  (* keep *) logic [6:0]        forget_q;
-
-  always_ff @(posedge clk) begin
-    shift_i  <= shift;
-    shift_q  <= shift;
-    delta_i  <= delta;
-    delta_q  <= delta;
-    forget_i <= forget_select(forget);
-    forget_q <= forget_select(forget);
-  end
-
   always_comb begin
-    if (delta_i) begin
+    if (delta) begin
       shifted_i = entry_diagonal ? 32'sh2000_0000 : 32'sd0;
       carry_i   = 1'b0;
-    end else if (shift_i[5]) begin
+    end else if (shift[5]) begin
       shifted_i = $signed(entry_word[31:0]) >>> 1;
       carry_i   = entry_word[0] & entry_word[1];
     end else begin
-      shifted_i = entry_word[31:0] << shift_i[4:0];
+      shifted_i = entry_word[31:0] << shift[4:0];
       carry_i   = 1'b0;
     end
-    if (delta_q) begin
+    if (delta) begin
       shifted_q = 32'sd0;
       carry_q   = 1'b0;
-    end else if (shift_q[5]) begin
+    end else if (shift[5]) begin
       shifted_q = $signed(entry_word[63:32]) >>> 1;
       carry_q   = entry_word[32] & entry_word[33];
     end else begin
-      shifted_q = entry_word[63:32] << shift_q[4:0];
+      shifted_q = entry_word[63:32] << shift[4:0];
       carry_q   = 1'b0;
     end
+  end
+
+  logic signed [31:0] renormal_i;
+  logic signed [31:0] renormal_q;
+  logic               renormal_carry_i;
+  logic               renormal_carry_q;
+
+  always_ff @(posedge clk) begin
+    renormal_i       <= shifted_i;
+    renormal_q       <= shifted_q;
+    renormal_carry_i <= carry_i;
+    renormal_carry_q <= carry_q;
+  end
+
+  // m drives every shifter select of the write-back path, so each part has its own copy of it,
+  // as a one-hot select.
+  (* keep *) logic [6:0] forget_i;
+  (* keep *) logic [6:0] forget_q;
+
+  always_ff @(posedge clk) begin
+    forget_i <= forget_select(forget);
+    forget_q <= forget_select(forget);
   end
 
   // Operand select
@@ -314,10 +321,10 @@ module dpd_lane
 
   assign own_weight     = own_w[cmd_index[SELECT_BITS-1:0]];
   assign weight_operand = cmd_kind == KIND_ERROR || cmd_kind == KIND_SEPARATE;
-  assign rounding_i     = weight_operand ? own_weight[31:0] : shifted_i;
-  assign rounding_q     = weight_operand ? own_weight[63:32] : shifted_q;
-  assign rounded_i      = operand20(rounding_i, carry_i && !weight_operand);
-  assign rounded_q      = operand20(rounding_q, carry_q && !weight_operand);
+  assign rounding_i     = weight_operand ? own_weight[31:0] : renormal_i;
+  assign rounding_q     = weight_operand ? own_weight[63:32] : renormal_q;
+  assign rounded_i      = operand20(rounding_i, renormal_carry_i && !weight_operand);
+  assign rounded_q      = operand20(rounding_q, renormal_carry_q && !weight_operand);
 
   always_comb begin
     case (cmd_kind)
@@ -375,8 +382,8 @@ module dpd_lane
     op_a_q         <= next_a_q;
     op_u_i         <= next_u[15:0];
     op_u_q         <= next_u[31:16];
-    entry_scaled_i <= shifted_i + 32'(carry_i);
-    entry_scaled_q <= shifted_q + 32'(carry_q);
+    entry_scaled_i <= renormal_i + 32'(renormal_carry_i);
+    entry_scaled_q <= renormal_q + 32'(renormal_carry_q);
     op_index       <= cmd_index;
     op_first       <= cmd_first;
     op_diagonal    <= cmd_diagonal;
@@ -566,27 +573,30 @@ module dpd_lane
   assign new_i = saturate32(36'(wb_base_i) + wb_term_i + 36'(wb_low_i));
   assign new_q = saturate32(36'(wb_base_q) + wb_term_q + 36'(wb_low_q));
 
-  assign zero_imaginary   = wb_pass_b && wb_diagonal;
-  assign result           = {zero_imaginary ? 32'd0 : new_q[31:0], new_i[31:0]};
-  assign result_kind      = wb_kind;
-  assign result_index     = wb_index;
-  assign matrix_saturated = wb_pass_b && (new_i[32] || (new_q[32] && !wb_diagonal));
-  assign weight_saturated = wb_weight && (new_i[32] || new_q[32]);
+  assign zero_imaginary = wb_pass_b && wb_diagonal;
 
-  // Stage 7, hold the result and track the largest parts and the smallest diagonal
+  // Stage 7, register the result, then track the largest parts and the smallest diagonal
   logic held_pass_b;
   logic held_diagonal;
 
   always_ff @(posedge clk) begin
+    result        <= {zero_imaginary ? 32'd0 : new_q[31:0], new_i[31:0]};
+    result_index  <= wb_index;
     result_held   <= result;
     held_diagonal <= wb_diagonal;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      held_pass_b <= 1'b0;
+      result_kind      <= KIND_IDLE;
+      held_pass_b      <= 1'b0;
+      matrix_saturated <= 1'b0;
+      weight_saturated <= 1'b0;
     end else begin
-      held_pass_b <= wb_pass_b;
+      result_kind      <= wb_kind;
+      held_pass_b      <= wb_pass_b;
+      matrix_saturated <= wb_pass_b && (new_i[32] || (new_q[32] && !wb_diagonal));
+      weight_saturated <= wb_weight && (new_i[32] || new_q[32]);
     end
   end
 
@@ -596,14 +606,14 @@ module dpd_lane
       max_key_q    <= 32'd0;
       min_diagonal <= 32'sh7FFFFFFF;
     end else if (held_pass_b) begin
-      if (magnitude_key(result_held[31:0]) > max_key_i) begin
-        max_key_i <= magnitude_key(result_held[31:0]);
+      if (magnitude_key(result[31:0]) > max_key_i) begin
+        max_key_i <= magnitude_key(result[31:0]);
       end
-      if (magnitude_key(result_held[63:32]) > max_key_q) begin
-        max_key_q <= magnitude_key(result_held[63:32]);
+      if (magnitude_key(result[63:32]) > max_key_q) begin
+        max_key_q <= magnitude_key(result[63:32]);
       end
-      if (held_diagonal && $signed(result_held[31:0]) < min_diagonal) begin
-        min_diagonal <= result_held[31:0];
+      if (held_diagonal && $signed(result[31:0]) < min_diagonal) begin
+        min_diagonal <= result[31:0];
       end
     end
   end

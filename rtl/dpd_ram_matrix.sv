@@ -1,4 +1,5 @@
-// Matrix SRAM with registers at the macro inputs and on the read data
+// Matrix SRAM with registers at the macro inputs. The read data go straight to the lanes'
+// renormalizers, which register them after the shift.
 module dpd_ram_matrix (
   input  logic         clk,
   input  logic         rst_n,
@@ -52,8 +53,6 @@ module dpd_ram_matrix (
     end
   end
 
-  always_ff @(posedge clk) begin
-    rdata <= read_q ? rd_out : 256'd0;
-  end
+  assign rdata = read_q ? rd_out : 256'd0;
 
 endmodule

@@ -69,6 +69,7 @@ module dpd_sequencer
   input  logic [31:0]        max_key_i [LANES],
   input  logic [31:0]        max_key_q [LANES],
   input  logic signed [31:0] min_diagonal [LANES],
+  input  logic               flag_matrix_saturated,
 
   // Status
   output logic               engine_busy,
@@ -82,12 +83,15 @@ module dpd_sequencer
   localparam int PASS            = 256 / LANES;
   localparam int STEPS           = 16 / LANES;
   localparam int PERIOD          = 2 * PASS + 48;
+
   localparam int NORMALIZE_START = PASS + 6;
   localparam int DENOM_START     = PASS + 7;
   localparam int ERROR_START     = PASS + 8 + STEPS;
   localparam int EXPONENT_CYCLE  = PASS + 13 + 2 * STEPS;
   localparam int GAIN_START      = PASS + 21 + STEPS;
-  localparam int PASS_B_START    = PASS + 22 + 2 * STEPS;
+  // At L = 4 pass B starts one cycle later, so that the first group of K, delayed by the lanes'
+  // result register, is written before pass B reads it.
+  localparam int PASS_B_START    = PASS + 22 + 2 * STEPS + (LANES == 4 ? 1 : 0);
   localparam int WEIGHT_START    = PASS_B_START + PASS;
   localparam int REDUCE_CYCLE    = WEIGHT_START + 5;
   localparam int SHIFT_CYCLE     = WEIGHT_START + 8;
@@ -179,9 +183,10 @@ module dpd_sequencer
 
   // A block starts from delta I unless it asks to keep P and the last matrix may be kept
   logic spread;
+  logic damaged;
   logic keep_now;
 
-  assign keep_now = block_keep_p && p_valid && !spread;
+  assign keep_now = block_keep_p && p_valid && !spread && !damaged;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -313,11 +318,13 @@ module dpd_sequencer
       op_next.kind  = KIND_SEPARATE;
       op_next.index = read_valid[2] && read_separate[2] ? 4'd0 : separate_index + 4'd1;
     end
+    // The entry whose read data leave the macros in the next cycle belongs to the command of the
+    // cycle after it (pass A), or to the command issued one cycle before it (pass B).
     entry_next = '{kind: KIND_IDLE, default: '0};
-    if (table_next && int'(cycle_next) < PASS + 2) begin
-      entry_next = decode_op(int'(cycle_next));
-    end else if (table_next && int'(cycle_next) >= PASS_B_START + 2) begin
-      entry_next = decode_op(int'(cycle_next) - 2);
+    if (table_next && int'(cycle_next) + 1 < PASS + 2) begin
+      entry_next = decode_op(int'(cycle_next) + 1);
+    end else if (table_next && int'(cycle_next) + 1 >= PASS_B_START + 2) begin
+      entry_next = decode_op(int'(cycle_next) - 1);
     end
   end
 
@@ -443,7 +450,7 @@ module dpd_sequencer
   logic signed [9:0]  e_next;
 
   always_ff @(posedge clk) begin
-    if (running && cycle == 9'(REDUCE_CYCLE)) begin
+    if (running && !lead_in && cycle == 9'(REDUCE_CYCLE)) begin
       for (int l = 0; l < LANES; l++) begin
         lane_key[l] <= max_key_i[l] > max_key_q[l] ? max_key_i[l] : max_key_q[l];
         lane_low[l] <= min_diagonal[l];
@@ -469,14 +476,14 @@ module dpd_sequencer
   assign e_next  = e_work - 10'(shift_request);
 
   always_ff @(posedge clk) begin
-    if (running && cycle == 9'(REDUCE_CYCLE + 1)) begin
+    if (running && !lead_in && cycle == 9'(REDUCE_CYCLE + 1)) begin
       best_key        <= key_tree[0];
       lowest_diagonal <= diagonal_tree[0];
     end
-    if (running && cycle == 9'(REDUCE_CYCLE + 2)) begin
+    if (running && !lead_in && cycle == 9'(REDUCE_CYCLE + 2)) begin
       largest <= best_key[31:1] + 31'(best_key[0]);
     end
-    if (running && cycle == 9'(SHIFT_CYCLE)) begin
+    if (running && !lead_in && cycle == 9'(SHIFT_CYCLE)) begin
       shift_request <= largest == 31'd0 ? 7'sd0 : 7'sd29 - 7'(leading_one(64'(largest)));
     end
   end
@@ -490,11 +497,11 @@ module dpd_sequencer
       flag_exponent_saturated <= 1'b0;
     end else begin
       flag_exponent_saturated <= 1'b0;
-      if (running && cycle == 9'(SHIFT_CYCLE)) begin
+      if (running && !lead_in && cycle == 9'(SHIFT_CYCLE)) begin
         spread <= lowest_diagonal <= 32'sd0
                || (44'(lowest_diagonal) <<< 12) < 44'(largest);
       end
-      if (running && cycle == 9'(EXPONENT_UPDATE)) begin
+      if (running && !lead_in && cycle == 9'(EXPONENT_UPDATE)) begin
         matrix_exponent <= e_work[7:0];
         if (e_next < -10'sd128) begin
           matrix_shift            <= 6'(e_work + 10'sd128);
@@ -509,13 +516,26 @@ module dpd_sequencer
     end
   end
 
+  // Damage note
+  // A saturation in any update of a block bars its matrix from being kept. The note is judged at
+  // take and cleared when the first update begins.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      damaged <= 1'b0;
+    end else if (running && !lead_in && cycle == 9'd0 && update == 8'd0) begin
+      damaged <= 1'b0;
+    end else if (flag_exponent_saturated || flag_matrix_saturated) begin
+      damaged <= 1'b1;
+    end
+  end
+
   // Matrix accesses, driven a cycle before they reach the macro
   // The banks swap before the next update's first read, and pass B writes the other bank.
   int         read_cycle;
   int         write_step;
 
   assign read_cycle = int'(cycle) + 1;
-  assign write_step = int'(cycle) - 4 - PASS_B_START;
+  assign write_step = int'(cycle) - 5 - PASS_B_START;
 
   always_comb begin
     matrix_rd_en   = 1'b0;
@@ -544,18 +564,18 @@ module dpd_sequencer
   end
 
   // Status
-  // Weights of the last update are written up to two cycles after it ends.
-  logic [1:0] running_delay;
+  // Weights of the last update are written up to three cycles after it ends.
+  logic [2:0] running_delay;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      running_delay <= 2'd0;
+      running_delay <= 3'd0;
     end else begin
-      running_delay <= {running_delay[0], running};
+      running_delay <= {running_delay[1:0], running};
     end
   end
 
-  assign weights_stable = !running && running_delay == 2'd0;
+  assign weights_stable = !running && running_delay == 3'd0;
   assign engine_busy    = running || separating || word_wait != 5'd0;
 
 endmodule

@@ -174,7 +174,7 @@ module dpd_engine_tb #(
 
   // Update period, and the weights after every update
   // Each update reads the next sample at the same point of its table, so consecutive reads
-  // of a block's updates are exactly one update apart. The weights are sampled six cycles
+  // of a block's updates are exactly one update apart. The weights are sampled seven cycles
   // after that read, when the update's weight writes are done.
   int      reads_in_block = 0;
   longint  last_read_cycle;
@@ -198,7 +198,7 @@ module dpd_engine_tb #(
         update_periods <= update_periods + 1;
       end
       if (reads_in_block >= 1 && reads_in_block <= 256) begin
-        check_at.push_back(int'(cycle) + (reads_in_block == 256 ? 2 : 6));
+        check_at.push_back(int'(cycle) + (reads_in_block == 256 ? 3 : 7));
         check_index.push_back(256 * engine_block + reads_in_block - 1);
       end
       if (reads_in_block == 256 && cycle - take_cycle != 5 + 256 * PERIOD) begin

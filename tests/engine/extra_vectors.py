@@ -6,6 +6,13 @@ its range after about 26 blocks, and the mantissas then saturate.
 
 forget: one block at each m from 7 to 11, keeping P in every other block.
 
+damage: an all-zero stretch of 27 blocks from delta I, the first at m = 9 and without KEEP_P, the
+others at m = 6 with P kept, then two full-level blocks at m = 6 that ask to keep P. The exponent
+saturates from update 229 of block 26, whose entries do not saturate and whose last update is
+not spread, so only the saturation part of the keep-P note is set. Block 27 must then start from
+delta I and raise the case's first P_RESTARTED, and block 28 keeps P again. A core that judges
+only the spread test keeps the saturated matrix in block 27, and its weights and flags differ.
+
 The files have the layout that tests/engine/run.sh writes for the model's cases.
 """
 
@@ -30,7 +37,14 @@ def forget_blocks():
     return [(b.ref, b.fb, b.x_prev, 7 + n, n % 2 == 1) for n, b in enumerate(case.blocks)]
 
 
-CASES = {"saturation": saturation_blocks, "forget": forget_blocks}
+def damage_blocks():
+    live = make_case("full_m6_keep1", seed=7, blocks=2).blocks
+    zero = (np.zeros_like(live[0].ref), np.zeros_like(live[0].fb), np.zeros_like(live[0].x_prev))
+    stretch = [zero + (9, False)] + [zero + (6, True)] * 26
+    return stretch + [(b.ref, b.fb, b.x_prev, 6, True) for b in live]
+
+
+CASES = {"saturation": saturation_blocks, "forget": forget_blocks, "damage": damage_blocks}
 
 
 def write(case, folder):

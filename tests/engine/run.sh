@@ -30,6 +30,7 @@ cases=(
   "zeros_m12_keep1 5 0"
   "saturation 31 0"
   "forget 5 10"
+  "damage 29 0"
 )
 
 # Vectors from the bit-exact model, with the per-update weights and block fields as hex
@@ -37,7 +38,7 @@ mkdir -p "$build/vectors"
 for entry in "${cases[@]}"; do
   read -r name count stall <<< "$entry"
   folder=$build/vectors/$name
-  if [ "$name" = saturation ] || [ "$name" = forget ]; then
+  if [ "$name" = saturation ] || [ "$name" = forget ] || [ "$name" = damage ]; then
     (cd "$root" && "$python" -m tests.engine.extra_vectors "$name" "$folder") > /dev/null
     continue
   fi
