@@ -73,15 +73,16 @@ module dpd_lane
   // RNE(y / 2^r) is floor((y + 2^(r-1) - 1 + y[r]) / 2^r) for r >= 1.
 
   // The 20-bit operand sat20(RNE((y + carry) / 2^12)), where y + carry is the renormalized
-  // entry. Bit 12 of y + carry is found without the carry chain, so one adder does the rounding.
+  // entry. Bit 12 of y + carry is found without the carry chain, and the bias only reaches the
+  // upper bits as the carry out of the low twelve, so the upper part is an increment.
   function automatic logic signed [19:0] operand20(input logic signed [31:0] value,
                                                    input logic carry);
-    logic               bit12;
-    logic signed [32:0] biased;
-    logic        [20:0] rounded;
+    logic        bit12;
+    logic [12:0] low;
+    logic [20:0] rounded;
     bit12   = value[12] ^ (carry && value[11:0] == 12'hFFF);
-    biased  = 33'(value) + 33'sd2047 + 33'(carry) + 33'(bit12);
-    rounded = biased[32:12];
+    low     = 13'(value[11:0]) + 13'd2047 + 13'(carry) + 13'(bit12);
+    rounded = 21'($signed(value[31:12])) + 21'(low[12]);
     // The rounded value lies in [-2^19, 2^19], so only its two ends need clamping
     if (rounded[20:19] == 2'b01) begin
       return 20'sd524287;
@@ -308,23 +309,22 @@ module dpd_lane
   end
 
   // Operand select
-  // The weights' operands AW share the matrix entries' rounding to 20 bits.
+  // The weights' operands AW are rounded to 20 bits like the matrix entries, each by its own
+  // rounding, so that the source select comes after both.
   logic [63:0]        own_weight;
-  logic               weight_operand;
-  logic signed [31:0] rounding_i;
-  logic signed [31:0] rounding_q;
-  logic signed [19:0] rounded_i;
-  logic signed [19:0] rounded_q;
+  logic signed [19:0] entry_a_i;
+  logic signed [19:0] entry_a_q;
+  logic signed [19:0] weight_a_i;
+  logic signed [19:0] weight_a_q;
   logic signed [19:0] next_a_i;
   logic signed [19:0] next_a_q;
   logic [31:0]        next_u;
 
-  assign own_weight     = own_w[cmd_index[SELECT_BITS-1:0]];
-  assign weight_operand = cmd_kind == KIND_ERROR || cmd_kind == KIND_SEPARATE;
-  assign rounding_i     = weight_operand ? own_weight[31:0] : renormal_i;
-  assign rounding_q     = weight_operand ? own_weight[63:32] : renormal_q;
-  assign rounded_i      = operand20(rounding_i, renormal_carry_i && !weight_operand);
-  assign rounded_q      = operand20(rounding_q, renormal_carry_q && !weight_operand);
+  assign own_weight = own_w[cmd_index[SELECT_BITS-1:0]];
+  assign entry_a_i  = operand20(renormal_i, renormal_carry_i);
+  assign entry_a_q  = operand20(renormal_q, renormal_carry_q);
+  assign weight_a_i = operand20(own_weight[31:0], 1'b0);
+  assign weight_a_q = operand20(own_weight[63:32], 1'b0);
 
   always_comb begin
     case (cmd_kind)
@@ -344,9 +344,13 @@ module dpd_lane
         next_a_i = widen16(eps[15:0]);
         next_a_q = widen16(eps[31:16]);
       end
+      KIND_ERROR, KIND_SEPARATE: begin
+        next_a_i = weight_a_i;
+        next_a_q = weight_a_q;
+      end
       default: begin
-        next_a_i = rounded_i;
-        next_a_q = rounded_q;
+        next_a_i = entry_a_i;
+        next_a_q = entry_a_q;
       end
     endcase
   end
