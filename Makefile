@@ -4,6 +4,8 @@ DESIGN := dpd_separator
 DESIGN_JSON ?= design.json
 LANES ?= 2
 PLACE_DENSITY ?= 0.60
+# full: setup repair and a global-route estimate at placement; ci: neither
+PLACE_EFFORT ?= full
 
 # Machine share: threads per tool and the cores they are pinned to
 THREADS ?= 6
@@ -21,7 +23,7 @@ CLOCK_PERIOD_PS := $(shell $(PYTHON) -c 'import json; print(round(json.load(open
 
 export FLOW_DIR := flow
 export BUILD_DIR := $(BUILD)
-export THREADS LANES PLACE_DENSITY CLOCK_PERIOD_PS
+export THREADS LANES PLACE_DENSITY PLACE_EFFORT CLOCK_PERIOD_PS
 
 FLOW_LIB := flow/setup.tcl flow/lib.tcl
 SDC_FILES := constraints/common.sdc constraints/func.sdc constraints/shift.sdc
@@ -46,7 +48,7 @@ $(eval $(call stamp,synth,flow/setup.tcl flow/synth.tcl $(DESIGN_JSON) $(RTL_FIL
 $(eval $(call stamp,floorplan,$(FLOW_LIB) flow/floorplan.tcl $(BUILD)/synth/inputs.sha256,))
 $(eval $(call stamp,pdn,$(FLOW_LIB) flow/pdn.tcl $(BUILD)/floorplan/inputs.sha256,))
 $(eval $(call stamp,scan,$(FLOW_LIB) flow/scan.tcl $(BUILD)/pdn/inputs.sha256,))
-$(eval $(call stamp,place,$(FLOW_LIB) flow/place.tcl $(SDC_FILES) $(BUILD)/scan/inputs.sha256,DENSITY=$(PLACE_DENSITY)))
+$(eval $(call stamp,place,$(FLOW_LIB) flow/place.tcl $(SDC_FILES) $(BUILD)/scan/inputs.sha256,DENSITY=$(PLACE_DENSITY) EFFORT=$(PLACE_EFFORT)))
 
 # Run one stage with its log; on failure show the log's end
 # $(call run,STAGE,COMMAND)

@@ -31,13 +31,30 @@ repair_tie_fanout -separation 2 $tie_high_cell/H
 # overflow. Each reweighting repairs and rebuffers every failing net,
 # which took 15 minutes at 100,000 cells and -0.47 ns. Routability mode
 # is off, and the congestion estimate below shows whether it is needed.
-global_placement -timing_driven -timing_driven_net_reweight_overflow 30 \
-  -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+# CI (PLACE_EFFORT=ci) places by wire length alone and skips the setup
+# repair and the global-route estimate further down.
+set full_effort [expr {![info exists ::env(PLACE_EFFORT)] || $::env(PLACE_EFFORT) ne "ci"}]
+set timing_args {}
+if {$full_effort} {
+  set timing_args {-timing_driven -timing_driven_net_reweight_overflow 30}
+}
+global_placement {*}$timing_args -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 step_done "global placement"
 
 estimate_parasitics -placement
 repair_design -verbose
 step_done "repair_design"
+
+# Setup repair on the global placement: Vt swaps, sizing, buffering and
+# gate cloning, ahead of legalization. The test enables go back to their
+# functional values first, because the scan enable's fan-out to every flop
+# has no setup requirement at the functional clock.
+if {$full_effort} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  estimate_parasitics -placement
+  repair_timing -setup -verbose
+  step_done "repair_timing"
+}
 
 detailed_placement
 optimize_mirroring
@@ -86,8 +103,10 @@ close $stream
 step_done "timing reports"
 
 # Congestion estimate from global routing
-global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $out/congestion.rpt -verbose
-step_done "global route"
+if {$full_effort} {
+  global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $out/congestion.rpt -verbose
+  step_done "global route"
+}
 
 # Summary
 set block [ord::get_db_block]
@@ -113,6 +132,7 @@ set core [$block getCoreArea]
 set core_area [expr {[dbu_to_um [$core dx]] * [dbu_to_um [$core dy]]}]
 set summary [open $out/place.rpt w]
 puts $summary "Placed timing at SS with OCV, uncertainty, scan flops and clock gates; ideal clocks (no tree yet)."
+puts $summary [format "setup repair        %s" [expr {$full_effort ? "yes" : "no (PLACE_EFFORT=ci)"}]]
 puts $summary [format "worst setup slack   %.1f ps" [sta::worst_slack -max]]
 puts $summary [format "total neg. slack    %.1f ps" [sta::total_negative_slack -max]]
 puts $summary [format "worst hold slack    %.1f ps (ideal clocks, before hold repair)" [sta::worst_slack -min]]

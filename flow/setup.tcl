@@ -9,6 +9,8 @@ set lef_dir $platform_dir/lef
 set vt_tags {L R SL}
 set vt_names {L LVT R RVT SL SLVT}
 set primary_vt [lindex $vt_tags 0]
+# Flavours that synthesis maps logic to
+set synth_vt_tags {L SL}
 
 # Physical views
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef

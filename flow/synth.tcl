@@ -5,7 +5,8 @@ source $::env(FLOW_DIR)/setup.tcl
 set out_dir $::env(STAGE_DIR)
 set lanes $::env(LANES)
 set period_ps $::env(CLOCK_PERIOD_PS)
-set slow_libs [corner_libs SS]
+# Logic is mapped on LVT and SLVT (RVT is slower at the same area); flops on LVT
+set slow_libs [corner_libs SS $synth_vt_tags]
 
 # Cells and macros as black boxes
 read_liberty -overwrite -setattr liberty_cell -lib {*}$slow_libs {*}$macro_libs
@@ -17,6 +18,11 @@ foreach macro $macro_masters {
 }
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $design_name
+
+# A register driving a wire marked keep (the per-lane and per-part copies of
+# broadcast controls) is kept too, so that flattening does not merge equal
+# copies into one register with all their loads.
+setattr -set keep 1 w:* a:keep %i %ci1 t:*dff* %i
 
 # Generic synthesis with Booth multipliers and Kogge-Stone carry chains
 synth -flatten -top $design_name -booth -noabc -extra-map +/choices/kogge-stone.v
@@ -46,7 +52,13 @@ set liberty_args {}
 foreach lib $slow_libs {
   lappend liberty_args -liberty $lib
 }
-abc -D $period_ps {*}$liberty_args {*}$dont_use_args -constr $constraint_file
+# ABC's delay target is the logic's share of the period: 889 ps less the
+# flops' clock-to-output and setup (about 100 ps), the setup uncertainty
+# (27 ps), the 5% derate (44 ps) and an allowance for wires and fanout
+# buffers after placement (about 170 ps). With the whole period as its
+# target ABC maps the wider adders as ripple chains.
+set logic_target_ps [expr {$period_ps - 340}]
+abc -D $logic_target_ps {*}$liberty_args {*}$dont_use_args -constr $constraint_file
 
 splitnets
 opt_clean -purge
