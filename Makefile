@@ -35,12 +35,13 @@ all: place
 
 # Stage inputs by content. Each stage's stamp holds a hash of its
 # scripts, its settings and the stamp of the stage before, and is
-# rewritten only when that hash changes, so file dates never matter.
+# rewritten only when that hash changes, so file dates never matter. Only
+# contents count, not paths, so a build folder can move.
 # $(call stamp,STAGE,FILES,SETTINGS)
 define stamp
 $(BUILD)/$(1)/inputs.sha256: FORCE $(filter %/inputs.sha256,$(2))
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@{ for file in $(2); do sha256sum < $$$$file; done; echo '$(3)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -141,7 +142,8 @@ early: $(BUILD)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $<
 
 clean-flow:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(BUILD)/checks
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(BUILD)/stitch \
+	  $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/checks $(BUILD)/scan_shift $(BUILD)/gates
 
 FORCE:
 
@@ -164,3 +166,18 @@ ci: model unit-test bench-check ci-flow check-flow-fault check-floorplan-fault e
 picture: $(BUILD)/place/$(DESIGN).odb
 	PICTURE_DB=$< PICTURE_RECTS=$(BUILD)/place/rects.txt $(OPENROAD) flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
 	$(PYTHON) flow/picture.py $(BUILD)/place/rects.txt $(BUILD)/place/place_layout.png
+
+# Full sign-off, outside CI: every stage to GDS, the sign-off command in
+# both modes at every corner with its figures recorded in runs/signoff.csv,
+# then the project's own checks. Every part runs; the target fails if any
+# of them failed.
+.PHONY: signoff
+signoff: final
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) --no-print-directory -k own-checks own-checks-fault check-scan check-scan-fault || status=1; \
+	exit $$status
+
+# Scan chains, back end and the own checks on the final layout
+include flow/stitch.mk
+include scripts/scripts.mk

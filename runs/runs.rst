@@ -59,7 +59,6 @@ hold repair; overflow is global routing's total on M1 to M7 at placement.
      - 11,541.5
      - 87,082
      - place-first.rst
-
    * - place-l2b
      - 3946e02 with the flow scripts of the next commit
      - placement, LANES = 2
@@ -70,6 +69,36 @@ hold repair; overflow is global routing's total on M1 to M7 at placement.
      - 11,453.3
      - 85,545
      - place-first.rst
+   * - synth-l2c
+     - 6f887c1 with the flow of f333873
+     - synthesis, LANES = 2
+     - +70.2 (zero wire load)
+     - 0
+     -
+     -
+     - 9,419.7
+     - 72,784
+     - place-closure.rst
+   * - place-l2c
+     - 6f887c1 with the flow of f333873
+     - placement with setup repair
+     - -62.0
+     - -692.5
+     - -46.7
+     - 0
+     - 10,766.3
+     - 77,746
+     - place-closure.rst
+   * - place-l2d
+     - f333873
+     - placement with setup repair
+     - -1.8
+     - -1.8
+     - -47.5
+     - 0
+     - 10,759.3
+     - 78,068
+     - place-closure.rst
 
 Cells after placement count every placed standard cell but taps, including
 the port and repair buffers and the scan flops.

@@ -1,0 +1,60 @@
+# Our own measurements on the final layout, included by the Makefile
+
+# Another stage's database can stand in, as in make own-checks CHECK_DB=build/place/dpd_separator.odb
+CHECK_DB ?= $(BUILD)/final/$(DESIGN).odb
+GATE_NETLIST ?= $(BUILD)/final/$(DESIGN).v
+OWN_DIR := $(BUILD)/checks/own
+
+# The final database has its tree. Elsewhere the scripts follow the database unless
+# CLOCK_TREE is given, and SPEF_FILE, when given, replaces their own extraction.
+ifeq ($(CHECK_DB),$(BUILD)/final/$(DESIGN).odb)
+CLOCK_TREE ?= 1
+endif
+OWN_ENV = CHECK_DB=$(CHECK_DB) SDC_FILE=constraints/func.sdc CLOCK_TREE=$(CLOCK_TREE) SPEF_FILE=$(SPEF_FILE)
+
+.PHONY: own-checks own-checks-fault stage-paths fanout-slack design-figures gate-sim
+
+own-checks: stage-paths fanout-slack design-figures gate-sim
+
+# $(call own_check,SCRIPT)
+define own_check
+	@mkdir -p $(OWN_DIR)
+	@echo "$(1): $(OWN_DIR)/$(1).rpt"
+	@$(OWN_ENV) REPORT=$(OWN_DIR)/$(1).rpt $(OPENROAD) scripts/$(1).tcl > $(OWN_DIR)/$(1).log 2>&1 \
+	  || { grep -E '^FAIL|Error' $(OWN_DIR)/$(1).log | head -20; exit 1; }
+	@grep -E 'passed$$' $(OWN_DIR)/$(1).log
+endef
+
+stage-paths:
+	$(call own_check,stage_paths)
+
+fanout-slack:
+	$(call own_check,fanout_slack)
+
+design-figures:
+	$(call own_check,design_figures)
+
+gate-sim:
+	BUILD_DIR=$(BUILD)/gates $(PIN) tests/gates/run.sh $(GATE_NETLIST)
+
+# Each check must fail on a bad input and name it: a stage ceiling of 50 %, a fan-out
+# limit of 1 for every register, an SLVT limit of 1 % and a netlist whose s_axi_bvalid
+# comes from a flop that no reset reaches
+OWN_FAULTS := "stage_paths:STAGE_MAX=50:above 50 %" \
+  "fanout_slack:FANOUT_LIMIT=1 SLACK_LIMIT=100000:more than 1, on a path" \
+  "design_figures:SLVT_LIMIT=1:SLVT share .* more than 1 %"
+own-checks-fault:
+	@mkdir -p $(OWN_DIR)/faults
+	@for entry in $(OWN_FAULTS); do \
+	  script=$${entry%%:*}; rest=$${entry#*:}; settings=$${rest%%:*}; expected=$${rest#*:}; \
+	  log=$(OWN_DIR)/faults/$$script.log; \
+	  if env $(OWN_ENV) $$settings REPORT=$(OWN_DIR)/faults/$$script.rpt $(OPENROAD) scripts/$$script.tcl > $$log 2>&1; then \
+	    echo "$$script: passed with $$settings"; exit 1; fi; \
+	  grep -q -E "^FAIL .*$$expected" $$log || { echo "$$script: failed without naming the damage"; grep '^FAIL' $$log | head -5; exit 1; }; \
+	  echo "$$script with $$settings: caught ($$(grep -m1 -E "^FAIL .*$$expected" $$log))"; \
+	done
+	@log=$(OWN_DIR)/faults/gates.log; \
+	if DAMAGE_OUTPUT=s_axi_bvalid BUILD_DIR=$(OWN_DIR)/faults/gates $(PIN) tests/gates/run.sh $(GATE_NETLIST) > $$log 2>&1; then \
+	  echo "gates: passed a damaged netlist"; exit 1; fi; \
+	grep -q "s_axi_bvalid is x" $$log || { echo "gates: failed without naming the damage"; tail -5 $$log; exit 1; }; \
+	echo "gates with s_axi_bvalid from an unreset flop: caught ($$(grep -m1 's_axi_bvalid is x' $$log))"
