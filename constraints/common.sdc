@@ -32,9 +32,12 @@ set_timing_derate -cell_check -late 1.10 $srams
 # rst_n and cfg_rst_n are asynchronous and each enters a two-flop
 # synchronizer in its own domain. Their port delays keep check_setup
 # clean, and the bound below replaces the budget: one period of the
-# domain's clock, whatever the clock latency.
-set_max_delay [get_property [get_clocks clk] period] -ignore_clock_latency -from [get_ports rst_n]
+# domain's clock. Clock latency stays in, because the port delay counts
+# from the registers' mean clock arrival once the tree is built. The bound
+# ends at register inputs, so the test-mode bypass mux, where case analysis
+# stops the path, is no endpoint of its own.
+set_max_delay [get_property [get_clocks clk] period] -from [get_ports rst_n] -to [all_registers -data_pins]
 # Same bound for the configuration reset, on its own clock's period.
-set_max_delay [get_property [get_clocks cfg_clk] period] -ignore_clock_latency -from [get_ports cfg_rst_n]
+set_max_delay [get_property [get_clocks cfg_clk] period] -from [get_ports cfg_rst_n] -to [all_registers -data_pins]
 # An asynchronous input has no hold relation to the synchronizer's clock.
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
