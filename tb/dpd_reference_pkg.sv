@@ -75,6 +75,9 @@ package dpd_reference_pkg;
     bit from_delta;
     bit p_valid;
     bit spread;
+    bit damaged;
+    bit damaged_at_start;
+    bit spread_at_start;
 
     longint w_i[16];
     longint w_q[16];
@@ -109,6 +112,7 @@ package dpd_reference_pkg;
       from_delta = 1;
       p_valid = 0;
       spread = 0;
+      damaged = 0;
       flag_exponent = 0;
       flag_denominator = 0;
       flag_matrix = 0;
@@ -118,8 +122,11 @@ package dpd_reference_pkg;
     // keep-P decision at a block's first update, 1 when P is kept
     function bit begin_block(input bit keep);
       bit kept;
-      kept = keep && p_valid && !spread;
+      kept = keep && p_valid && !spread && !damaged;
+      spread_at_start = spread;
+      damaged_at_start = damaged;
       p_valid = 0;
+      damaged = 0;
       from_delta = !kept;
       sp_low = 1000;
       t_low = 1000;
@@ -129,6 +136,48 @@ package dpd_reference_pkg;
 
     function void end_block();
       p_valid = 1;
+    endfunction
+
+    // renormalized entries M' and their 20-bit operands, as the next update reads them
+    function void operands(output longint mp_i[16][16], output longint mp_q[16][16],
+                           output longint op_i[16][16], output longint op_q[16][16]);
+      int s_cur;
+      s_cur = from_delta ? 0 : shift;
+      for (int i = 0; i < taps; i++)
+        for (int j = 0; j < taps; j++) begin
+          longint raw_i;
+          longint raw_q;
+          if (from_delta) begin
+            raw_i = (i == j) ? (ONE <<< 29) : 0;
+            raw_q = 0;
+          end else begin
+            raw_i = mat_i[i][j];
+            raw_q = mat_q[i][j];
+          end
+          if (s_cur >= 0) begin
+            mp_i[i][j] = raw_i <<< s_cur;
+            mp_q[i][j] = raw_q <<< s_cur;
+          end else begin
+            mp_i[i][j] = scale(raw_i, 1);
+            mp_q[i][j] = scale(raw_q, 1);
+          end
+          op_i[i][j] = sat(scale(mp_i[i][j], 12), 20);
+          op_q[i][j] = sat(scale(mp_q[i][j], 12), 20);
+        end
+    endfunction
+
+    // pass A sums A_i, before the scaling by 1/lambda
+    function void pass_a(input longint op_i[16][16], input longint op_q[16][16],
+                         input longint ui[16], input longint uq[16],
+                         output longint a_i[16], output longint a_q[16]);
+      for (int i = 0; i < taps; i++) begin
+        a_i[i] = 0;
+        a_q[i] = 0;
+        for (int j = 0; j < taps; j++) begin
+          a_i[i] += op_i[i][j] * ui[j] - op_q[i][j] * uq[j];
+          a_q[i] += op_i[i][j] * uq[j] + op_q[i][j] * ui[j];
+        end
+      end
     endfunction
 
     function void update(input longint ui[16], input longint uq[16],
@@ -145,8 +194,8 @@ package dpd_reference_pkg;
       longint k_q[16];
       longint aw_i[16];
       longint aw_q[16];
-      longint acc_i;
-      longint acc_q;
+      longint a_i[16];
+      longint a_q[16];
       longint bmax;
       longint s_sum;
       longint one;
@@ -196,40 +245,15 @@ package dpd_reference_pkg;
       s_cur = from_delta ? 0 : shift;
       e_cur = from_delta ? -21 : exponent;
       e_upd = e_cur - s_cur;
-      for (int i = 0; i < taps; i++)
-        for (int j = 0; j < taps; j++) begin
-          longint raw_i;
-          longint raw_q;
-          if (from_delta) begin
-            raw_i = (i == j) ? (ONE <<< 29) : 0;
-            raw_q = 0;
-          end else begin
-            raw_i = mat_i[i][j];
-            raw_q = mat_q[i][j];
-          end
-          if (s_cur >= 0) begin
-            mp_i[i][j] = raw_i <<< s_cur;
-            mp_q[i][j] = raw_q <<< s_cur;
-          end else begin
-            mp_i[i][j] = scale(raw_i, 1);
-            mp_q[i][j] = scale(raw_q, 1);
-          end
-          op_i[i][j] = sat(scale(mp_i[i][j], 12), 20);
-          op_q[i][j] = sat(scale(mp_q[i][j], 12), 20);
-        end
+      operands(mp_i, mp_q, op_i, op_q);
       from_delta = 0;
 
       // pass A
+      pass_a(op_i, op_q, ui, uq, a_i, a_q);
       bmax = 0;
       for (int i = 0; i < taps; i++) begin
-        acc_i = 0;
-        acc_q = 0;
-        for (int j = 0; j < taps; j++) begin
-          acc_i += op_i[i][j] * ui[j] - op_q[i][j] * uq[j];
-          acc_q += op_i[i][j] * uq[j] + op_q[i][j] * ui[j];
-        end
-        b_i[i] = acc_i + scale(acc_i, m);
-        b_q[i] = acc_q + scale(acc_q, m);
+        b_i[i] = a_i[i] + scale(a_i[i], m);
+        b_q[i] = a_q[i] + scale(a_q[i], m);
         if (magnitude(b_i[i]) > bmax)
           bmax = magnitude(b_i[i]);
         if (magnitude(b_q[i]) > bmax)
@@ -361,6 +385,10 @@ package dpd_reference_pkg;
       exponent = e_upd;
       shift = e_upd - e_next;
       spread = (dmin <= 0) || ((dmin <<< 12) < nmax);
+
+      // a saturated exponent or entry anywhere in the block bars keeping its matrix
+      if (flag_exponent || flag_matrix)
+        damaged = 1;
     endfunction
 
     // one output word from the current weights

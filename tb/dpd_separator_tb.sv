@@ -204,6 +204,8 @@ module dpd_separator_tb;
   bit blk_ready_high[MAXB];
   bit blk_modeled[MAXB];
   bit blk_restart[MAXB];
+  bit blk_spread[MAXB];
+  bit blk_damaged[MAXB];
   int blk_sp_low[MAXB];
   int blk_t_low[MAXB];
   int blk_t_high[MAXB];
@@ -278,6 +280,8 @@ module dpd_separator_tb;
       blk_ready_high[b] = 0;
       blk_modeled[b] = 0;
       blk_restart[b] = 0;
+      blk_spread[b] = 0;
+      blk_damaged[b] = 0;
       blk_sp_low[b] = 0;
       blk_t_low[b] = 0;
       blk_t_high[b] = 0;
@@ -647,6 +651,13 @@ module dpd_separator_tb;
     return v;
   endfunction
 
+  // samples of a planned block
+  localparam int NO_STEP = -100000;
+  int plan_block = -1;
+  logic [255:0] plan_x[256];
+  int plan_hit = -1;
+  dpd_reference plan_copy;
+
   function automatic logic [255:0] make_reference(input int idx);
     logic [255:0] x;
     int amp;
@@ -654,6 +665,8 @@ module dpd_separator_tb;
     longint xi;
     longint xq;
     x = '0;
+    if (idx >= 0 && cap_block >= 0 && cap_block == plan_block)
+      return plan_x[idx];
     if (idx >= zero_from && idx < zero_to)
       return x;
     amp = (idx >= step_at) ? amp_after : amp_before;
@@ -729,6 +742,137 @@ module dpd_separator_tb;
     end
   endfunction
 
+  // A pi element whose only set bit below the half bit is bit 18, at a pi shift of 20 or more
+  function automatic bit lone_sticky(input longint x, input int sp);
+    if (sp < 20 || !x[18] || !x[sp - 1] || x[sp])
+      return 0;
+    for (int k = 0; k < sp - 1; k++)
+      if (k != 18 && x[k])
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic longint rne_shift(input longint x, input int m);
+    longint q;
+    longint r;
+    q = x >>> m;
+    r = x - (q <<< m);
+    if (r > (64'sd1 <<< (m - 1)) || (r == (64'sd1 <<< (m - 1)) && q[0]))
+      q++;
+    return q;
+  endfunction
+
+  // Moves one part of chain c's current sample by up to 4096 LSB, looking for a pass A
+  // whose pi rounding meets lone_sticky. Returns the step, or NO_STEP when none does.
+  function automatic int plan_search(input longint op_i[16][16], input longint op_q[16][16],
+                                     input longint a_i[16], input longint a_q[16],
+                                     input longint base, input int c, input bit q, input int m);
+    longint ci[16];
+    longint cq[16];
+    longint bi[16];
+    longint bq[16];
+    longint bmax;
+    int sp;
+    for (int i = 0; i < n16; i++) begin
+      ci[i] = q ? -op_q[i][2 * c] : op_i[i][2 * c];
+      cq[i] = q ? op_i[i][2 * c] : op_q[i][2 * c];
+    end
+    for (int d = -4096; d < 4096; d++) begin
+      if (base + d > 32767 || base + d < -32767)
+        continue;
+      bmax = 0;
+      for (int i = 0; i < n16; i++) begin
+        bi[i] = a_i[i] + ci[i] * d;
+        bq[i] = a_q[i] + cq[i] * d;
+        bi[i] = bi[i] + rne_shift(bi[i], m);
+        bq[i] = bq[i] + rne_shift(bq[i], m);
+        bmax = lmax(bmax, lmax(magnitude(bi[i]), magnitude(bq[i])));
+      end
+      if (bmax == 0)
+        continue;
+      sp = msb(bmax) - 14;
+      if (sp < 20)
+        continue;
+      for (int i = 0; i < n16; i++)
+        if (lone_sticky(bi[i], sp) || lone_sticky(bq[i], sp))
+          return d;
+    end
+    return NO_STEP;
+  endfunction
+
+  // Plans the samples of block b, which must start from delta I, on a copy of the
+  // reference. The eight chains sum to zero in every sample, which leaves the common mode
+  // of the current taps unexcited, so that its part of P grows to dominate the matrix. From
+  // sample 48 on, every eighth sample drives the common mode at a high level, which gives
+  // a pi shift above 19, and one of them is tuned so that its pi rounding meets lone_sticky.
+  function automatic void plan_samples(input int b);
+    longint ui[16];
+    longint uq[16];
+    longint mp_i[16][16];
+    longint mp_q[16][16];
+    longint op_i[16][16];
+    longint op_q[16][16];
+    longint a_i[16];
+    longint a_q[16];
+    logic [255:0] x;
+    logic [255:0] xp;
+    longint sum_i;
+    longint sum_q;
+    longint v;
+    int d;
+    plan_copy = new();
+    void'(plan_copy.begin_block(0));
+    xp = (last_ref_t < 0 || last_ref_t <= core_rise[epoch_now()]) ? '0 : last_ref;
+    plan_hit = -1;
+    for (int n = 0; n < n256; n++) begin
+      x = '0;
+      if (n >= 48 && n % 8 == 0 && plan_hit < 0) begin
+        for (int c = 0; c < n8; c++) begin
+          x[32 * c +: 16] = 16'(pick_range(R_MAIN, 16000, 32000));
+          x[32 * c + 16 +: 16] = 16'(pick_range(R_MAIN, -2000, 2000));
+        end
+        regressor(x, xp, ui, uq);
+        plan_copy.operands(mp_i, mp_q, op_i, op_q);
+        plan_copy.pass_a(op_i, op_q, ui, uq, a_i, a_q);
+        for (int k = 0; k < n16 && plan_hit < 0; k++) begin
+          v = s16(x[32 * (k / 2) + 16 * (k % 2) +: 16]);
+          d = plan_search(op_i, op_q, a_i, a_q, v, k / 2, k % 2, blk_m[b]);
+          if (d != NO_STEP) begin
+            v += d;
+            x[32 * (k / 2) + 16 * (k % 2) +: 16] = v[15:0];
+            plan_hit = n;
+          end
+        end
+      end else begin
+        sum_i = 0;
+        sum_q = 0;
+        for (int c = 0; c < n8 - 1; c++) begin
+          x[32 * c +: 16] = 16'(pick_range(R_MAIN, -4000, 4000));
+          x[32 * c + 16 +: 16] = 16'(pick_range(R_MAIN, -4000, 4000));
+          sum_i += s16(x[32 * c +: 16]);
+          sum_q += s16(x[32 * c + 16 +: 16]);
+        end
+        x[32 * 7 +: 16] = 16'(-sum_i);
+        x[32 * 7 + 16 +: 16] = 16'(-sum_q);
+      end
+      plan_x[n] = x;
+      regressor(x, xp, ui, uq);
+      plan_copy.update(ui, uq, 0, 0, blk_m[b]);
+      xp = x;
+    end
+    plan_block = b;
+  endfunction
+
+  function automatic bit same_matrix(input dpd_reference a, input dpd_reference b);
+    if (a.exponent != b.exponent || a.shift != b.shift)
+      return 0;
+    for (int i = 0; i < n16; i++)
+      for (int j = 0; j < n16; j++)
+        if (a.mat_i[i][j] != b.mat_i[i][j] || a.mat_q[i][j] != b.mat_q[i][j])
+          return 0;
+    return 1;
+  endfunction
+
   function automatic void run_model(input int b);
     longint ui[16];
     longint uq[16];
@@ -736,6 +880,8 @@ module dpd_separator_tb;
     bit kept;
     kept = model.begin_block(blk_keep[b]);
     blk_restart[b] = blk_keep[b] && !kept;
+    blk_spread[b] = model.spread_at_start;
+    blk_damaged[b] = model.damaged_at_start;
     xp = blk_xm1[b];
     for (int n = 0; n < n256; n++) begin
       regressor(blk_x[b][n], xp, ui, uq);
@@ -1740,8 +1886,9 @@ module dpd_separator_tb;
       for (int k = 0; k < 4; k++)
         if (blk_flag[b][n][k])
           f[k]++;
-    $display("block %0d: m %0d D %0d keep %0d restart %0d, pi shift from %0d, pass B t %0d to %0d, updates with exponent %0d denominator %0d matrix %0d weight %0d saturated",
-             b, blk_m[b], blk_d[b], blk_keep[b], blk_restart[b], blk_sp_low[b], blk_t_low[b], blk_t_high[b], f[0], f[1], f[2], f[3]);
+    $display("block %0d: m %0d D %0d keep %0d restart %0d (spread %0d, damaged %0d), pi shift from %0d, pass B t %0d to %0d, updates with exponent %0d denominator %0d matrix %0d weight %0d saturated",
+             b, blk_m[b], blk_d[b], blk_keep[b], blk_restart[b], blk_spread[b], blk_damaged[b], blk_sp_low[b],
+             blk_t_low[b], blk_t_high[b], f[0], f[1], f[2], f[3]);
   endfunction
 
   // both resets at their minimum length, then an access in the first cycle after
@@ -1965,6 +2112,7 @@ module dpd_separator_tb;
         busy_until_words(b[k - 1], 256, 4'b0101, 2000, 5000);
     end
     busy_until_words(b[2], 256, 4'b0101, 2000, 5000);
+    weight_sweep();
     wait_cycles(30);
     reg_read(A_STATUS);
     reg_write(A_COMMAND, 32'h2);
@@ -1979,6 +2127,7 @@ module dpd_separator_tb;
   task automatic run_gapped();
     int b0;
     int b1;
+    int b2;
     set_channel(0);
     ready_mode = 1;
     ready_percent = 60;
@@ -1997,9 +2146,26 @@ module dpd_separator_tb;
     start_block(b1, 1);
     wait_capture(b1);
     busy_until_words(b0, 256, 4'b0101, 2000, 5000);
+
+    // a planned block, with its exact weights read once its updates are over
+    configure(6, 2, 0);
+    start_block(b2, 0);
+    plan_samples(b2);
+    ref_hold = 0;
+    wait_capture(b2);
+    if (!same_matrix(model, plan_copy))
+      fail("stimulus: the planned block's final matrix differs from its plan");
     busy_until_words(b1, 256, 4'b0101, 2000, 5000);
+    while (blk_first[b2] == INF)
+      @(negedge clk);
+    weight_sweep();
+    busy_until_words(b2, 256, 4'b0101, 2000, 5000);
     print_model(b0);
     print_model(b1);
+    print_model(b2);
+    $display("planned block %0d: pi rounding with a lone sticky bit 18 in update %0d", b2, plan_hit);
+    if (plan_hit < 0)
+      fail("stimulus: no planned sample met the pi rounding case");
   endtask
 
   task automatic weight_patterns(input longint end_cycle);
@@ -2458,7 +2624,7 @@ module dpd_separator_tb;
       "stalls": budget = 3;
       "levels": budget = 3;
       "keep_p": budget = 3;
-      "gapped": budget = 2;
+      "gapped": budget = 3;
       "registers": budget = 2;
       "core_reset": budget = 4;
       "cfg_reset": budget = 2;
