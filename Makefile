@@ -158,7 +158,7 @@ unit-test:
 	THREADS=$(THREADS) tests/engine/run.sh
 
 bench-check:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/bench
 
 ci: model unit-test bench-check ci-flow check-flow-fault check-floorplan-fault early
 
@@ -180,4 +180,5 @@ signoff: final
 
 # Scan chains, back end and the own checks on the final layout
 include flow/stitch.mk
+include flow/backend.mk
 include scripts/scripts.mk

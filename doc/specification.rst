@@ -595,13 +595,24 @@ registers and chain 7 the cfg_clk registers, and no chain ends on a
 synchronizer's first stage. Clock gates are ICG cells behind a wrapper,
 with the test enable driven by test_mode or scan_en.
 
+Chains are stitched after placement. The clk flops are split into seven
+bands of equal count from south to north, and each band is ordered as a
+serpentine, east through its lower half and back west through its upper
+half, so both ends of every chain sit near the scan pins on the west edge.
+The ASAP7 scan flops have only an inverted output, so each link inverts and
+a chain of odd length inverts its stream. A tester must shift at least the
+longest chain's length (1,546 flops at the freeze netlist) to load a
+pattern.
+
 Floorplan
 ---------
 
 The outline is a rectangle with an aspect ratio of 1.6 (width over
 height). Its core is sized for a starting utilization of 53%, counted as
 the synthesized cell area plus the macro area over the core area, from the
-first synthesis's measured area. The outline and the pins do not move
+synthesized area at RTL freeze (9,394.2 um2 of cells and 9,431 um2 of
+macros). That gives a die of 244.080 x 152.550 um with a 2.16 um margin
+around a core of 239.760 x 148.230 um. The outline and the pins do not move
 after RTL freeze.
 
 ::

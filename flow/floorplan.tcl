@@ -33,6 +33,15 @@ set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspec
 set core_height [expr {round(($die_height - 2.0 * $margin) / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2.0 * $margin}]
 set die_width [expr {round($aspect * $die_height * 1000.0) / 1000.0}]
+puts [format "outline from this netlist's area: %.3f x %.3f um" $die_width $die_height]
+
+# The outline and pins are frozen with the RTL: the die derived above from
+# the synthesized area of commit f333873 (9,394.2 um2), which the chip team
+# was given. A later netlist keeps it, and the floorplan check reports its
+# starting utilization against the 53% target.
+set die_width 244.080
+set die_height 152.550
+set core_height [expr {round(($die_height - 2.0 * $margin) / $row_height) * $row_height}]
 set core_width [expr {round(($die_width - 2.0 * $margin) / $site_width) * $site_width}]
 set core_x0 $margin
 set core_y0 $margin

@@ -1,0 +1,31 @@
+# Back end: clock trees, routing, final views and GDS
+
+ROUTE_TIMEOUT ?= 14400
+ROUTE_OPENROAD := taskset -c $(CPUS) timeout $(ROUTE_TIMEOUT) openroad -no_init -exit
+
+$(eval $(call stamp,cts,$(FLOW_LIB) flow/cts.tcl $(SDC_FILES) $(BUILD)/stitch/inputs.sha256,))
+$(eval $(call stamp,route,$(FLOW_LIB) flow/route.tcl $(SDC_FILES) $(BUILD)/cts/inputs.sha256,))
+$(eval $(call stamp,final,$(FLOW_LIB) flow/final.tcl flow/stream_gds.py $(BUILD)/route/inputs.sha256,))
+
+.PHONY: cts route final layout
+
+cts: $(BUILD)/cts/$(DESIGN).odb
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha256 $(BUILD)/stitch/$(DESIGN).odb
+	$(call run,cts,SDC_FILE=constraints/func.sdc $(OPENROAD) flow/cts.tcl)
+	@cat $(BUILD)/cts/cts.rpt
+
+# Detailed routing alone can take longer than the other stages' time-out
+route: $(BUILD)/route/$(DESIGN).odb
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256 $(BUILD)/cts/$(DESIGN).odb
+	$(call run,route,SDC_FILE=constraints/func.sdc $(ROUTE_OPENROAD) flow/route.tcl)
+	@cat $(BUILD)/route/route.rpt
+
+final: $(BUILD)/final/$(DESIGN).gds
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha256 $(BUILD)/route/$(DESIGN).odb
+	$(call run,final,PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) flow/final.tcl)
+	@tail -1 $(BUILD)/final/final.log
+
+# The final stage writes its database, DEF and netlist ahead of the GDS
+$(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v: $(BUILD)/final/$(DESIGN).gds
+
+layout: final

@@ -1,0 +1,384 @@
+# Clock trees, SRAM clock taps, balance of cfg_clk, then timing repair
+source $::env(FLOW_DIR)/lib.tcl
+read_stage stitch
+read_kit_views {SS FF}
+read_sdc $::env(SDC_FILE)
+
+# The test enables stay free, as in placement, so that the shift paths
+# get hold repair too.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_wire_parasitics
+set_wire_rc -clock -layer M5
+set_dont_use [concat $dont_use_cells ICG*]
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
+set block [ord::get_db_block]
+set out $::env(STAGE_DIR)
+set started [clock seconds]
+proc step_done {step} {
+  puts [format "%s done after %d s" $step [expr {[clock seconds] - $::started}]]
+}
+
+# Clock arrival at a pin by corner in ps, midway between early and late
+proc clock_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> corner]} continue
+      dict lappend times $corner [$path arrival]
+    }
+    $paths finish
+  }
+  set found {}
+  dict for {corner values} $times {
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    dict set found $corner [expr {1e12 * ($low + $high) / 2.0}]
+  }
+  return $found
+}
+
+# Count, mean, least and greatest arrival over some pins at one corner
+proc arrival_statistics {pins corner} {
+  set values {}
+  foreach pin $pins {
+    set arrival [clock_arrival $pin]
+    if {[dict exists $arrival $corner]} {
+      lappend values [dict get $arrival $corner]
+    }
+  }
+  if {![llength $values]} {
+    error "no propagated clock arrival at [llength $pins] pins at $corner"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [list [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# Flop clock pins of one clock, clock gates and SRAMs aside
+proc register_clock_pins {clock} {
+  set found {}
+  foreach cell [all_registers -clock $clock -edge_triggered] {
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master] || [string match fakeram* $master]} continue
+    foreach pin [get_pins -of_objects $cell -filter "is_clock == 1"] {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+proc mean_arrival {pins corner} {
+  return [lindex [arrival_statistics $pins $corner] 1]
+}
+
+proc refresh_timing {} {
+  estimate_parasitics -placement
+  sta::find_timing_cmd 0
+}
+
+# SRAM clock pins leave the tree builder. It would put them on a macro
+# tree of their own, clocked far from the flops around them.
+set sram_insts [srams_by_role]
+dict for {role inst} $sram_insts {
+  set iterm [$inst findITerm clk]
+  if {[$iterm getNet] ne [[$block findBTerm clk] getNet]} {
+    error "SRAM $role: clk pin is not on the clk port's net"
+  }
+  $iterm disconnect
+}
+
+# Trees for clk and cfg_clk on LVT buffers. The dummy loads are off
+# because the tree builder looks their master up in the FF Liberty and
+# then finds no LEF cell (CTS-0118). The tree nets get no non-default
+# rule, which is known to stop repair_timing after the tree (ODB-0445).
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets \
+  -apply_ndr none -dont_use_dummy_load
+step_done "clock_tree_synthesis"
+
+# Tree arrivals without the source latency, which would hide the
+# balance between the two trees
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [get_clocks cfg_clk]
+refresh_timing
+set clk_pins [register_clock_pins clk]
+set cfg_pins [register_clock_pins cfg_clk]
+
+# SRAM taps. Each SRAM clock pin gets a buffer of its own beside the
+# pin, fed from the clk tree net that brings it closest to the lead on
+# the flops that drive the SRAM's inputs (45 ps at FF). The buffer keeps
+# the pin's 25 fF off the tree. Nets behind a clock gate are left out,
+# and so are drivers more than 120 um away.
+set tap_lead 45.0
+set tap_reach 120.0
+set tap_cell BUFx4_ASAP7_75t_L
+set tree_nets {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+    set output [[$iterm getInst] getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    lappend tree_nets [$output getNet]
+    lappend pending [$output getNet]
+  }
+}
+set candidates {}
+foreach net $tree_nets {
+  set driver [$net getFirstOutput]
+  set arrival [clock_arrival [get_pins [$driver getName]]]
+  lassign [$driver getAvgXY] ok x y
+  lappend candidates [list $net [dict get $arrival FF] [dbu_to_um $x] [dbu_to_um $y]]
+}
+puts "SRAM taps: [llength $candidates] ungated clk tree nets"
+
+proc retime_nets {nets} {
+  foreach net $nets {
+    est::estimate_parasitic_net [get_nets [$net getName]]
+  }
+  sta::find_timing_cmd 0
+}
+
+set tap_master [[ord::get_db] findMaster $tap_cell]
+set tap_rows {}
+dict for {role inst} $sram_insts {
+  set cell [get_cells [$inst getName]]
+  set inputs [get_pins -of_objects $cell -filter "direction == input && is_clock == 0"]
+  set sources {}
+  foreach start [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+    lappend sources {*}[get_pins -of_objects $start -filter "is_clock == 1"]
+  }
+  if {![llength $sources]} {
+    error "SRAM $role: no register drives its inputs"
+  }
+  set target [expr {[mean_arrival $sources FF] - $tap_lead}]
+
+  # Tap buffer 3 um out from the pin face
+  set iterm [$inst findITerm clk]
+  lassign [$iterm getAvgXY] ok x y
+  set pin_x [dbu_to_um $x]
+  set pin_y [dbu_to_um $y]
+  set face [expr {[$inst getOrient] eq "MY" ? 3.0 : -3.0}]
+  set buffer [odb::dbInst_create $block $tap_master sram_tap_$role]
+  $buffer setLocation [um_to_dbu [expr {$pin_x + $face}]] [um_to_dbu $pin_y]
+  $buffer setPlacementStatus PLACED
+  set tap_net [odb::dbNet_create $block sram_tap_${role}_clk]
+  $tap_net setSigType CLOCK
+  [$buffer findITerm Y] connect $tap_net
+  $iterm connect $tap_net
+  set tap_input [$buffer findITerm A]
+
+  # First guess from the drivers' arrivals, then the best of the
+  # nearest few by measurement, with the offset of the first
+  set offset 0.0
+  set best {}
+  for {set round 0} {$round < 2} {incr round} {
+    set ranked {}
+    foreach candidate $candidates {
+      lassign $candidate net arrival net_x net_y
+      set distance [expr {abs($net_x - $pin_x) + abs($net_y - $pin_y)}]
+      if {$distance > $tap_reach} continue
+      lappend ranked [list [expr {abs($arrival + $offset - $target)}] $net $arrival]
+    }
+    if {![llength $ranked]} {
+      error "SRAM $role: no clk tree net within $tap_reach um of its clock pin"
+    }
+    set ranked [lsort -real -index 0 $ranked]
+    foreach entry [lrange $ranked 0 [expr {$round == 0 ? 0 : 5}]] {
+      lassign $entry miss net arrival
+      $tap_input connect $net
+      retime_nets [list $net $tap_net]
+      set measured [dict get [clock_arrival [get_pins [$iterm getName]]] FF]
+      if {$round == 0} {
+        set offset [expr {$measured - $arrival}]
+      }
+      set miss [expr {abs($measured - $target)}]
+      if {![llength $best] || $miss < [lindex $best 0]} {
+        set best [list $miss $net]
+      }
+      $tap_input disconnect
+      retime_nets [list $net]
+    }
+  }
+  $tap_input connect [lindex $best 1]
+  retime_nets [list [lindex $best 1] $tap_net]
+  dict set tap_rows $role [list [$inst getName] [[lindex $best 1] getName] $sources]
+}
+refresh_timing
+step_done "SRAM taps"
+
+# cfg_clk is delayed at its root by a chain of buffers until its mean
+# insertion at SS matches that of clk. The first stage measures the
+# delay of one.
+set delay_cell BUFx4_ASAP7_75t_L
+set port_box [[lindex [[$block findBTerm cfg_clk] getBPins] 0] getBBox]
+set chain_x [expr {[dbu_to_um [[$block getCoreArea] xMin]] + 2.0}]
+set chain_y [dbu_to_um [$port_box yMin]]
+set clk_mean [mean_arrival $clk_pins SS]
+set stage 0
+proc add_delay_stages {count} {
+  global block delay_cell chain_x chain_y stage
+  set port_net [[$block findBTerm cfg_clk] getNet]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -net [$port_net getName] -buffer_cell $delay_cell -location [list $chain_x $chain_y] \
+      -buffer_name cfg_clk_delay_$stage -net_name cfg_clk_delayed_$stage
+    incr stage
+  }
+  refresh_timing
+}
+set gap [expr {$clk_mean - [mean_arrival $cfg_pins SS]}]
+if {$gap > 0.0} {
+  add_delay_stages 1
+  set step [expr {$gap - ($clk_mean - [mean_arrival $cfg_pins SS])}]
+  set gap [expr {$clk_mean - [mean_arrival $cfg_pins SS]}]
+  add_delay_stages [expr {max(0, int(floor($gap / $step + 0.5)))}]
+}
+set gap [expr {$clk_mean - [mean_arrival $cfg_pins SS]}]
+puts [format "cfg_clk: %d delay stages, %.1f ps short of clk at SS" $stage $gap]
+step_done "cfg_clk balance"
+
+# Tree report, before the source latency returns with the SDC
+set stream [open $out/clock_trees.rpt w]
+puts $stream "Register clock arrivals in ps, tree only (no source latency), midway between early and late."
+puts $stream [format "%-8s %-6s %6s %8s %8s %8s %8s" clock corner flops mean least greatest spread]
+foreach clock {clk cfg_clk} {
+  set pins [expr {$clock eq "clk" ? $clk_pins : $cfg_pins}]
+  foreach corner {SS FF} {
+    lassign [arrival_statistics $pins $corner] count mean low high
+    puts $stream [format "%-8s %-6s %6d %8.1f %8.1f %8.1f %8.1f" $clock $corner $count $mean $low $high [expr {$high - $low}]]
+  }
+}
+puts $stream [format "cfg_clk delay stages at its root: %d (%s)" $stage $delay_cell]
+close $stream
+
+# SRAM tap table: the SRAM's clock against the mean of its input flops
+set stream [open $out/sram_taps.rpt w]
+puts $stream "SRAM clock arrival against the mean of the flops that drive its inputs (ps, tree only)."
+puts $stream [format "%-10s %-8s %8s %8s %8s %8s %8s %8s  %s" role flops sram_SS flops_SS lead_SS sram_FF flops_FF lead_FF tree_net]
+dict for {role row} $tap_rows {
+  lassign $row name net sources
+  set sram_pin [get_pins $name/clk]
+  set values [list $role [llength $sources]]
+  foreach corner {SS FF} {
+    set sram_time [dict get [clock_arrival $sram_pin] $corner]
+    set flop_time [mean_arrival $sources $corner]
+    lappend values $sram_time $flop_time [expr {$flop_time - $sram_time}]
+  }
+  puts $stream [format "%-10s %-8d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f  %s" {*}$values $net]
+}
+close $stream
+step_done "tree reports"
+
+# Port budgets follow the tree from here on
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $::env(STAGE_DIR)/pre_repair_paths.rpt
+puts "before repair: worst setup slack [sta::worst_slack -max] ps, total [sta::total_negative_slack -max] ps"
+
+# Setup repair, bounded by REPAIR_SETUP_PASSES when set
+set setup_args {}
+if {[info exists ::env(REPAIR_SETUP_PASSES)]} {
+  lappend setup_args -max_passes $::env(REPAIR_SETUP_PASSES)
+}
+repair_timing -setup -verbose {*}$setup_args
+step_done "setup repair"
+
+# Hold repair with the test enables free, so that the shift paths get it
+# too. Setup repair above ran with them at their functional values, where
+# the scan enable's fan-out has no setup requirement.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+set cells_before_hold [llength [$block getInsts]]
+repair_timing -hold -hold_margin 10 -verbose
+set hold_inserted [expr {[llength [$block getInsts]] - $cells_before_hold}]
+step_done "hold repair"
+
+detailed_placement
+check_placement -verbose
+global_connect
+write_stage
+estimate_parasitics -placement
+step_done "detailed placement"
+
+# Timing reports: setup at SS, hold at FF, with the test enables held
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_checks -path_delay max -scene SS -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $out/worst_paths.rpt
+report_checks -path_delay min -scene FF -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $out/hold_paths.rpt
+report_clock_skew -setup -scenes SS -digits 1 > $out/clock_skew.rpt
+report_clock_skew -hold -scenes FF -digits 1 >> $out/clock_skew.rpt
+report_clock_latency -scenes SS -digits 1 >> $out/clock_skew.rpt
+report_clock_latency -scenes FF -digits 1 >> $out/clock_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+
+# Hold buffers on SRAM inputs: the repair's buffers anywhere in the
+# buffer chain between an input pin and the register that drives it
+set hold_buffers [dict create]
+dict for {role inst} $sram_insts {
+  set found [dict create]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} continue
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set buffer [$driver getInst]
+      set cell [get_lib_cells -quiet -of_objects [get_cells [$buffer getName]]]
+      if {![llength $cell] || ![get_property [lindex $cell 0] is_buffer]} break
+      if {[string match hold* [$buffer getName]]} {
+        dict set found [$buffer getName] 1
+      }
+      set net NULL
+      foreach other [$buffer getITerms] {
+        if {[$other isInputSignal]} { set net [$other getNet] }
+      }
+    }
+  }
+  dict set hold_buffers $role [dict size $found]
+}
+set stream [open $out/sram_hold_buffers.rpt w]
+puts $stream "Hold buffers ahead of SRAM inputs after repair"
+dict for {role count} $hold_buffers {
+  puts $stream [format "%-10s %5d" $role $count]
+}
+puts $stream [format "%-10s %5d" total [tcl::mathop::+ {*}[dict values $hold_buffers]]]
+close $stream
+
+# Summary
+set cells 0
+set cell_area 0.0
+set clock_buffers 0
+set hold_count 0
+set vt_count [dict create L 0 R 0 SL 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+  incr cells
+  set cell_area [expr {$cell_area + [dbu_to_um [$master getWidth]] * [dbu_to_um [$master getHeight]]}]
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} { dict incr vt_count $vt }
+  if {[string match hold* [$inst getName]]} { incr hold_count }
+}
+if {$hold_count != $hold_inserted} {
+  error "hold repair added $hold_inserted cells, but $hold_count are named hold*: the SRAM count would be wrong"
+}
+set summary [open $out/cts.rpt w]
+puts $summary "Timing after the tree and repair, propagated clocks, placement parasitics; test enables held at 0."
+puts $summary [format "worst setup slack   %.1f ps (SS)" [sta::worst_slack -max -scene SS]]
+puts $summary [format "total neg. slack    %.1f ps (SS)" [sta::total_negative_slack -max -scene SS]]
+puts $summary [format "worst hold slack    %.1f ps (FF)" [sta::worst_slack -min -scene FF]]
+puts $summary [format "worst hold slack    %.1f ps (SS)" [sta::worst_slack -min -scene SS]]
+puts $summary [format "cells               %d (taps and macros aside)" $cells]
+puts $summary [format "cell area           %.1f um2" $cell_area]
+puts $summary [format "hold buffers        %d, %d of them on SRAM inputs" $hold_count [tcl::mathop::+ {*}[dict values $hold_buffers]]]
+dict for {vt count} $vt_count {
+  puts $summary [format "%-4s cells           %d (%.1f %%)" $vt $count [expr {100.0 * $count / $cells}]]
+}
+close $summary
+step_done "reports"
