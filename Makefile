@@ -167,6 +167,10 @@ picture: $(BUILD)/place/$(DESIGN).odb
 	PICTURE_DB=$< PICTURE_RECTS=$(BUILD)/place/rects.txt $(OPENROAD) flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
 	$(PYTHON) flow/picture.py $(BUILD)/place/rects.txt $(BUILD)/place/place_layout.png
 
+# Picture of the routed layout for the README
+route-picture: $(BUILD)/final/$(DESIGN).gds
+	$(PIN) $(PYTHON_EXE) flow/layout_picture.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(BUILD)/final/route_layout.png
+
 # Full sign-off, outside CI: every stage to GDS, the sign-off command in
 # both modes at every corner with its figures recorded in runs/signoff.csv,
 # then the project's own checks. Every part runs; the target fails if any

@@ -3,8 +3,11 @@ Run table
 
 Each row is one run of the flow or of the sign-off command that decided
 something. WNS and TNS are setup slack at SS with OCV, uncertainty, scan
-flops and clock gates, on ideal clocks before the tree; hold is before any
-hold repair; overflow is global routing's total on M1 to M7 at placement.
+flops and clock gates, on ideal clocks before the tree for placement runs
+and from the sign-off run on extracted parasitics for full-1; hold is
+before any hold repair for placement runs; overflow is global routing's
+total on M1 to M7. full-1 routed with 0 detailed-routing markers and
+failed 14 DRC markers of one rule (first-pass.rst).
 
 .. list-table::
    :header-rows: 1
@@ -99,6 +102,16 @@ hold repair; overflow is global routing's total on M1 to M7 at placement.
      - 10,759.3
      - 78,068
      - place-closure.rst
+   * - full-1
+     - f333873 to place, cd38d00 after it
+     - GDS and full sign-off
+     - -183.7
+     - -46,750
+     - -94.2 (SS), -83.2 (FF)
+     - 0
+     - 11,630.3
+     - 87,163
+     - first-pass.rst
 
 Cells after placement count every placed standard cell but taps, including
 the port and repair buffers and the scan flops.

@@ -1,5 +1,10 @@
 # Implementation part of the sign-off configuration: flow outputs, modes, SRAMs, scan and resets
 
+# cfg_clk is clk divided by two outside the block, so the two keep a fixed
+# phase and are timed together (the specification, Clocks and resets).
+# Shift mode only shifts the chains and is not searched for crossings.
+related_clocks = [["cfg_clk", "clk"]]
+
 [files]
 synth = "build/synth/dpd_separator.v"
 odb = "build/final/dpd_separator.odb"
@@ -37,8 +42,13 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "outside pins, each taken by a two-flop synchronizer in its own clock domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "in test mode the synchronizers are bypassed so that the tester drives the resets directly"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register bank answers only OKAY (00) or SLVERR (10), as the interface document's section on responses says, so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are 32 bits wide and word aligned, and the two low address bits are ignored, as the interface document's register section says"
