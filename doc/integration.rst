@@ -16,29 +16,36 @@ Views
      - Made by
      - Notes
    * - GDS
-     - ``make gds``
-     - streamed with the platform's layer map, cells kept as instances
+     - ``make final``
+     - streamed with the platform's layer map, cells kept as instances; the
+       SRAM cells are empty, as the kit ships no layout for them
+   * - DEF, database
+     - ``make final``
+     - the routed design with fillers, written before any extraction
+   * - Netlist
+     - ``make final``
+     - the final netlist with scan inserted, without power pins
    * - LEF
-     - ``make views``
+     - not written yet
      - abstract of the routed block, pins on M5 (south) and M4 (west)
    * - Liberty, SS and FF
-     - ``make views``
+     - not written yet
      - one timing view per corner, each written in a session with that
        corner alone, from constraints without port driving cells
-   * - Netlist
-     - ``make views``
-     - the final netlist with scan inserted
    * - SPEF
-     - ``make views``
+     - not written yet
      - parasitics of the final layout at each corner
    * - SDC
      - ``constraints/``
      - the block's own constraints by mode, for reference
 
-The make targets that build these views come with routing and are not
-written yet; no view has been built. Until the block is signed off the
-views will come from the best routed database, and the README will say
-which run made them.
+The GDS, DEF and netlist of the first full pass (run full-1) exist; the
+abstract, timing views and SPEF have no make target yet. Until the block is
+signed off the views come from the best routed database, and the README
+says which run made them.
+
+The die is 244.080 x 152.550 um, frozen at RTL freeze (the specification,
+section Floorplan).
 
 Pins
 ----

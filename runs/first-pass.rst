@@ -10,6 +10,13 @@ only differences are in reports (the routing stage's wire-length report
 failed after its database was written, and was replaced by the sign-off's
 figure).
 
+``make signoff`` was not run end to end from a clean checkout: its parts
+ran one by one on this build (the stages, ``signoff run --record``, the own
+checks and their damaged inputs). The placement stage's stamp was carried
+over two edits that cannot change an ideal-clock placement (the reset
+bounds' clock latency, and the outline written as the constants it already
+had), so the stages were not rerun for them.
+
 Stages
 ------
 

@@ -131,7 +131,7 @@ Python 3 with pytest runs the reference model's tests.
 | `make ci` | the test command: model tests, unit tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement with its checks, `signoff run --early` on the placed database, and the floorplan check with its damaged copies; CI runs it with `PLACE_EFFORT=ci`, which places without timing-driven mode, setup repair or the global-route estimate |
 | `make place` | synthesis, floorplan, power grid, scan flops and placement with setup repair |
 | `make final` | then scan stitching, clock trees with repair, routing, fillers, the final database, DEF, netlist and GDS |
-| `make signoff` | all of the above, then `signoff run` with `--record` and the own checks (scan shift, four-state reset, stage paths, fan-out, design figures) with their damaged inputs; hours, outside CI |
+| `make signoff` | all of the above, then `signoff run` with `--record` and the own checks (scan shift, four-state reset, stage paths, fan-out, design figures) with their damaged inputs; hours, outside CI; not yet run end to end from a clean checkout (runs/first-pass.rst) |
 | `make model` | the reference model's tests alone |
 
 Stages restart from the saved database of the stage before; a stage is
