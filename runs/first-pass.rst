@@ -143,9 +143,10 @@ runs/signoff.csv:
    * - rtl
      - fail
      - 328 registers of the normalizer's queue differ from the RTL and 164
-       have no partner by name; equiv and gatesim pass on the same netlist,
-       so the pairing of the queue's two-dimensional array is the first
-       suspect, not yet examined
+       have no partner by name; equiv and gatesim pass on the same netlist.
+       Synthesis names the queue (eight groups of two lanes of 41-bit words)
+       as two rows of 328 bits, queue_i[0] and queue_i[1], so the pairing by
+       name is the first suspect; the check's own naming was not examined
 
 Own checks
 ----------
