@@ -263,7 +263,10 @@ COMMAND write with CLEAR set or by the core reset.
      - A capture is armed or in progress
    * - 2
      - ENGINE_BUSY
-     - The engine is updating or separating a block
+     - The engine is updating or separating a block. It rises in the cycle
+       after a start's block is taken and falls one clk cycle after the
+       engine hands the block's last separated word to the output buffer,
+       which may still hold words that sep_ready has not taken.
    * - 3
      - WEIGHTS_STABLE
      - No update can change the weights until the next block's first update
