@@ -34,10 +34,13 @@ set_timing_derate -cell_check -late 1.10 $srams
 # clean, and the bound below replaces the budget: one period of the
 # domain's clock. Clock latency stays in, because the port delay counts
 # from the registers' mean clock arrival once the tree is built. The bound
-# ends at register inputs, so the test-mode bypass mux, where case analysis
-# stops the path, is no endpoint of its own.
-set_max_delay [get_property [get_clocks clk] period] -from [get_ports rst_n] -to [all_registers -data_pins]
+# covers every path from the pin: in test mode the bypass mux carries the
+# pin past the synchronizer to the core's reset logic, and a bound that
+# ended at register data pins alone left those paths timed against the
+# clock for setup with their hold cut (sign-off's constrained check, item
+# port_hold, run full-2).
+set_max_delay [get_property [get_clocks clk] period] -from [get_ports rst_n]
 # Same bound for the configuration reset, on its own clock's period.
-set_max_delay [get_property [get_clocks cfg_clk] period] -from [get_ports cfg_rst_n] -to [all_registers -data_pins]
+set_max_delay [get_property [get_clocks cfg_clk] period] -from [get_ports cfg_rst_n]
 # An asynchronous input has no hold relation to the synchronizer's clock.
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
