@@ -70,6 +70,86 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -sequence "vt_swap" -skip_pin_swap -skip_gate_cloning -skip_buffering \
   -skip_size_down -skip_buffer_removal -skip_last_gasp -verbose
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Hold by threshold swaps
+# A path that misses hold gets the next slower flavour (SL to L, L to R)
+# on its cells, nearest the endpoint first. A swap stays only while every
+# path through the cell keeps the setup reserve, and an endpoint that no
+# swap can mend is left for the report.
+set hold_target 2.0
+set setup_reserve 10.0
+set slower_flavour {SL L L R}
+
+proc slower_master {master_name} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master_name -> base tag]} { return "" }
+  if {![dict exists $::slower_flavour $tag]} { return "" }
+  set master [[ord::get_db] findMaster ${base}_ASAP7_75t_[dict get $::slower_flavour $tag]]
+  if {$master eq "NULL"} { return "" }
+  return $master
+}
+
+proc output_setup_slack {cell} {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+# Cell names on the worst hold path to a pin, nearest the endpoint first.
+# Path objects are dropped at the next netlist change, so only names are kept.
+proc hold_path_cells {endpoint} {
+  set end [lindex [find_timing_paths -to $endpoint -path_delay min -group_path_count 1] 0]
+  set cells {}
+  foreach point [lrange [get_property $end points] 0 end-1] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} continue
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[lsearch -exact $cells $name] < 0} { lappend cells $name }
+  }
+  return [lreverse $cells]
+}
+
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set hold_swaps 0
+set hold_unmended {}
+set hold_ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max [expr {$hold_target - 0.001}]]
+puts "hold: [llength $hold_ends] endpoints below $hold_target ps"
+set hold_endpoints [lmap end $hold_ends {get_full_name [get_property $end endpoint]}]
+foreach endpoint_name $hold_endpoints {
+  set endpoint [get_pins $endpoint_name]
+  set tried {}
+  while {[get_property $endpoint slack_min] < $hold_target} {
+    set swapped 0
+    foreach name [hold_path_cells $endpoint] {
+      if {[lsearch -exact $tried $name] >= 0} continue
+      set cell [get_cells $name]
+      set inst [sta::sta_to_db_inst $cell]
+      set old [$inst getMaster]
+      set new [slower_master [$old getName]]
+      if {$new eq ""} { lappend tried $name; continue }
+      $inst swapMaster $new
+      if {[output_setup_slack $cell] < $setup_reserve} {
+        $inst swapMaster $old
+        lappend tried $name
+        continue
+      }
+      incr hold_swaps
+      set swapped 1
+      break
+    }
+    if {!$swapped} {
+      lappend hold_unmended [format "%s %.1f" $endpoint_name [get_property $endpoint slack_min]]
+      break
+    }
+  }
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+puts "hold: $hold_swaps threshold swaps, [llength $hold_unmended] endpoints left below $hold_target ps"
+foreach line $hold_unmended { puts "hold left: $line" }
+step_done "hold swaps"
+
 set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -124,5 +204,7 @@ foreach label {"setup slack (ps)" "setup TNS (ps)" "hold slack FF (ps)" "hold sl
   puts $summary [format "%-28s %10.1f %10.1f" $label $old $new]
 }
 puts $summary [format "%-28s %10d" "threshold swaps" $swapped]
+puts $summary [format "%-28s %10d" "of them for hold" $hold_swaps]
+puts $summary [format "%-28s %10d" "hold endpoints left" [llength $hold_unmended]]
 close $summary
 step_done "reports"
