@@ -262,15 +262,86 @@ with the next routed run. ``make update-views`` copies a new build into
      - ``scripts/pin_order.py`` prints the south pin order of the LEF and
        compares it with the interface document's table.
 
-On run full-1 ``check-views-model`` fails at 657 of 658 ports. Against
-flat timing the SS model reads 22 to 48 ps more setup slack at every input
-and up to 20 ps less at the outputs (all but one by more than 10 ps),
-nearly the same for every bit of a bus, so the model differs from the
-layout in a systematic way that is not yet explained.
-Until it is, the model's slack at an input should not be trusted to
-better than 50 ps. Hold at FF was not compared.
-
 ``make check-views-fault`` runs each of them on a damaged copy (``clk`` on
 M6 in the LEF, 60 ps more setup on ``ref_valid`` in the SS model,
 ``ref_data[3]`` and ``ref_data[4]`` swapped in the LEF) and fails unless
 each check fails and names the damage.
+
+Timing views
+~~~~~~~~~~~~
+
+Each Liberty model is written by OpenSTA's ``write_timing_model`` in one
+corner's session, in functional mode, from the routed block and its SPEF.
+An input carries a scalar setup and hold value against the clock of its
+registers, an output a clock-to-output arc indexed by its load, and
+``clk`` and ``cfg_clk`` carry the insertion delay as clock-tree arcs. The
+arcs start at the block's pins, and every delay inside the block, from
+the pin through its own net and tree, is in them.
+
+A top reads a model as follows:
+
+* The setup and hold values already contain the block's OCV (0.95 early
+  and 1.05 late, with the SRAM derates of the functional constraints).
+  The top must not derate them again, so it sets no ``-cell_check``
+  derate on the block.
+* The clock-to-output arcs are nominal. The top derates them like its own
+  cells, which a plain ``set_timing_derate -early 0.95 -late 1.05`` does.
+* The top's own cells drive ``clk`` and ``cfg_clk`` into the pin
+  capacitance of the model (19.7 fF on ``clk`` at SS). The model was
+  written with an ideal edge at the clock pins.
+* The input values assume a BUFx2 at each input, as in sign-off, and
+  count from that driver's output. The top times its driver into the
+  pin capacitance itself. A slower edge costs setup margin that the model
+  does not show (a 31 ps edge on ``ref_data[110]`` adds 11 ps through its
+  first gate).
+* The pin capacitances and the output tables hold the block's own nets
+  only, so the top adds its loads on the outputs as usual.
+
+Two settings of the views session make this so. ``write_timing_model``
+sets every derate aside while it runs, so its setup and hold values are
+nominal, and the top never derates a check. On ``ref_valid`` at SS, for
+example, the tool wrote 63.7 ps of setup, while its worst path, with an
+ideal edge at the pin, has a derated data delay of 459.6 ps against an
+early capture clock of 385.5 ps and a 31.7 ps setup time, which makes
+105.9 ps (108.3 ps with the BUFx2's edge). ``flow/views.tcl`` therefore
+takes every setup and hold value again from the derated paths of its port,
+with the tool's own arithmetic. It also measures the data delay from the
+output of the input's BUFx2. The clock-to-output arcs keep the tool's
+nominal values. Second, ``constraints/views.sdc`` drops ``set_load``,
+because with the SPEF loaded the tool's clock-to-output tables started
+from delays that already held the 3 fF, and the top's load was then
+counted a second time (592.3 ps instead of 583.4 ps nominal on
+``sep_valid`` at 3.2 fF).
+
+``check-views-model`` compares the models of run full-1 with flat timing
+as follows, in ps of setup slack with the outside arrival taken out
+(model minus flat):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SS model
+     - Inputs
+     - Outputs
+     - Ports over 10 ps
+   * - nominal checks, ``set_load`` in the session
+     - +21.8 to +48.0
+     - -20.3 to -10.9
+     - 657 of 658
+   * - checks with OCV after the BUFx2, no ``set_load``
+     - -2.7 to +14.8
+     - -4.3 to +4.7
+     - 3 of 658
+
+The check still fails at ``rst_n`` (+14.8), ``ref_data[93]`` (+10.4) and
+``ref_data[86]`` (+10.3), and we keep the 10 ps tolerance. The cause is
+a limit of a Liberty model, whose pins are lumped capacitances. A
+driver at the top sees the pin's capacitance but not the resistance of
+the block's net behind it, and on a long net that makes the driver
+faster than it is. On ``rst_n`` (14.0 fF) a BUFx2 takes 50.0 ps into the
+routed net and 39.2 ps into the model's pin. On ``clk`` the BUFx4 takes
+46.9 ps into the routed net, against 29.8 ps into the pin plus the model's
+24.2 ps from the pin to the first buffer, so the model's capture clock
+is late by about 7 ps, and every input reads that much more slack. Until
+the model carries that resistance, a top should allow 15 ps of setup at
+the block's inputs. Hold at FF was not compared.

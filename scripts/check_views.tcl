@@ -306,6 +306,7 @@ switch $check {
 
     set compared 0
     set worst_difference 0.0
+    set ranges {}
     dict for {name entry} [port_slacks] {
       lassign $entry direction slack clock inside
       if {![dict exists $flat $name]} {
@@ -324,14 +325,27 @@ switch $check {
       }
       set difference [expr {$inside - $flat_inside}]
       if {abs($difference) > abs($worst_difference)} { set worst_difference $difference }
+      set range [list $difference $difference]
+      if {[dict exists $ranges $direction]} {
+        lassign [dict get $ranges $direction] low high
+        set range [list [expr {min($low, $difference)}] [expr {max($high, $difference)}]]
+      }
+      dict set ranges $direction $range
       if {abs($difference) > $tolerance} {
-        fail [format "port %s: setup slack %.1f ps in the model, %.1f ps flat, %+.1f ps apart once the reference clock is taken out (tolerance %s ps)" \
+        set message [format "port %s: setup slack %.1f ps in the model, %.1f ps flat, %+.1f ps apart once the reference clock is taken out (tolerance %s ps)" \
           $name $slack $flat_slack $difference $tolerance]
+        if {$direction eq "input" && $difference > 0} {
+          append message "; the model's pins are lumped capacitances, so the top's drivers on this pin and on clk miss the RC of the block's nets behind them (integration notes, Timing views)"
+        }
+        fail $message
       }
       incr compared
     }
     dict for {name entry} $flat {
       if {[get_ports -quiet $name] eq ""} { fail "port $name of the netlist is missing from the model's top" }
+    }
+    dict for {direction range} $ranges {
+      puts [format "%ss: the model from %+.1f to %+.1f ps against flat" $direction {*}$range]
     }
     puts [format "model against flat timing: %d ports, largest difference %+.1f ps (tolerance %s ps)" \
       $compared $worst_difference $tolerance]
