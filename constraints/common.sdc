@@ -33,14 +33,18 @@ set_timing_derate -cell_check -late 1.10 $srams
 # synchronizer in its own domain. Their port delays keep check_setup
 # clean, and the bound below replaces the budget: one period of the
 # domain's clock. Clock latency stays in, because the port delay counts
-# from the registers' mean clock arrival once the tree is built. The bound
-# covers every path from the pin: in test mode the bypass mux carries the
-# pin past the synchronizer to the core's reset logic, and a bound that
-# ended at register data pins alone left those paths timed against the
-# clock for setup with their hold cut (sign-off's constrained check, item
-# port_hold, run full-2).
-set_max_delay [get_property [get_clocks clk] period] -from [get_ports rst_n]
+# from the registers' mean clock arrival once the tree is built.
+# The bound ends at register inputs and at the clock gates' enables,
+# which the reset reaches through the test-mode bypass in shift mode.
+# Without an end list the bypass mux, where case analysis stops the path
+# in functional mode, becomes an endpoint of its own that no timing can
+# meet (-119 ps after the tree in run rel1's first attempt), and with
+# register inputs alone the 16 enables stay timed against clk with hold cut
+# (constrained, port_hold, run full-2).
+set clock_gates [get_cells -quiet -filter "ref_name =~ ICG*"]
+set reset_ends [concat [all_registers -data_pins] [get_pins -quiet -of_objects $clock_gates -filter "name == ENA"]]
+set_max_delay [get_property [get_clocks clk] period] -from [get_ports rst_n] -to $reset_ends
 # Same bound for the configuration reset, on its own clock's period.
-set_max_delay [get_property [get_clocks cfg_clk] period] -from [get_ports cfg_rst_n]
+set_max_delay [get_property [get_clocks cfg_clk] period] -from [get_ports cfg_rst_n] -to $reset_ends
 # An asynchronous input has no hold relation to the synchronizer's clock.
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
