@@ -624,8 +624,12 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -d
 puts "before repair: worst setup slack [sta::worst_slack -max] ps, total [sta::total_negative_slack -max] ps"
 
 # Slew and capacitance first: the reordered scan links and the moved
-# clock gates changed loads
+# clock gates changed loads. The test enables are free here: read_sdc
+# above held them at 0, and repair_design passes over constant nets, which
+# left 80 slew misses on their fan-out in run rel1 (electrical).
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 estimate_parasitics -placement
 

@@ -36,6 +36,9 @@ estimate_parasitics -global_routing
 set grt_setup_before [sta::worst_slack -max -scene SS]
 set grt_hold_before [sta::worst_slack -min -scene FF]
 puts [format "global-route timing before repair: setup %.1f ps (SS), hold %.1f ps (FF)" $grt_setup_before $grt_hold_before]
+# Slew repair with the test enables free, as in placement and the tree,
+# so that their fan-out is repaired too.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 global_route -start_incremental
 detailed_placement
