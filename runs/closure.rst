@@ -209,3 +209,142 @@ cases of the own checks. Three attempts at the clock tree are recorded
 above (gates by prediction alone, gates by measured rounds with the
 gate copies, and the same with a corrected target); the spread target is
 still missed.
+
+Run rel1
+--------
+
+Run rel1 was the first release candidate. Against full-2 it
+carries the ECO fix of commits 552da6e and 19d8f42, the grid's split cuts,
+a new reset bound and the ECO's hold swaps described below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - full-2
+     - rel1
+   * - extracted setup slack (register paths), TNS
+     - -52.0 ps, -1.84 ns
+     - -50.7 ps, -2.22 ns
+   * - hold at FF (endpoints)
+     - -7.0 ps (82)
+     - -7.0 ps (9)
+   * - hold at SS
+     - -2.8 ps
+     - +15.6 ps
+   * - clock slew at TT
+     - 77.2 ps on 12 pins
+     - 51.8 ps, none over
+   * - port skew at SS
+     - 105.5 ps on 3 registers
+     - 60.8 ps on 3 registers
+   * - data slew misses at SS
+     - 99
+     - 80
+   * - DRC, routing, LVS, parasitics
+     - 12 M6.W.2 markers and 161 open nets
+     - clean
+   * - clk spread, cfg_clk offset (own figures script)
+     - 153.2 ps, 31.9 ps
+     - 161.8 ps, 10.7 ps
+
+The reset constraint
+~~~~~~~~~~~~~~~~~~~~
+
+Full-2's constrained check failed with ``1 ports are timed against a clock
+for setup, with hold cut ... rst_n``. The bound of one period from rst_n
+ended at register data pins. In shift mode the reset synchronizer's
+bypass carries rst_n to the core's reset logic, which also feeds the
+enables of 16 clock gates; those paths kept the port budget for setup
+while the false path cut their hold. The first fix (commit 48aa7f0) took
+the end list away. The constrained check then passed on full-2's netlist,
+but without an end list the bypass gate itself, where case analysis stops
+the path in functional mode, became an endpoint: rel1's tree stage
+reported ``rst_n ... _098370_/A2 (internal path endpoint) ... -119.4
+slack``, and sign-off read -88.0 ps there. No timing can meet it, since
+the port budget and the clock latency alone exceed the bound. The route
+stage's repair tried it and gave up (``RSZ-0062``).
+
+The run was kept, because restarting it from placement would not have
+finished in the session. The bound now ends at register inputs and at
+the clock gates' enables (commit 3956735). With it, every
+path from rst_n ends in the path-delay group in both modes (1 endpoint in
+func, 1,325 in shift on full-2's netlist), and sign-off's slack and
+constrained checks on rel1's own database read -50.7 ps setup on register
+paths and pass constrained with 19 of 19 items. The views and the
+release's sign-off run were to use it; the flow's stages first run with
+it in run rel2.
+
+Hold: threshold swaps in the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After routing, full-2 still missed hold on 82 scan links at FF. The ECO
+stage now takes every endpoint below 2 ps of hold and walks its worst
+path from the endpoint back, giving each cell the next slower flavour
+(SLVT to LVT, LVT to RVT) while every path through the cell keeps 10 ps
+of setup. The footprints stay, so no wire moves. On rel1's routed
+database the stage found 384 endpoints below 2 ps and made 661 swaps::
+
+   figure                  before   after
+   hold slack FF (ps)       -13.8    -7.0
+   hold slack SS (ps)        13.2    15.6
+   setup TNS (ps)         -2591.8  -2425.8
+
+23 endpoints stayed below 2 ps, all scan inputs of lane or weight
+registers whose launching flops have too little setup slack to slow
+down. Sign-off found 9 of them below zero (-7.0 ps, weights[323] to
+weights[414]). Mending them needs a delay cell on the link, which the
+route stage's hold repair should insert; the ECO does not add cells.
+
+Test-enable slew
+~~~~~~~~~~~~~~~~
+
+The data slew misses (99 in full-2, 80 in rel1, worst 0.391 ns against
+0.32 ns) all lie on the test-enable nets that reach the clock gates' SE
+pins. The tree stage places each gate copy at its registers, so one
+BUFx2 ended up driving 37 SE pins over 100 um (57 fF). Both modes hold the
+test enables constant by case analysis, and repair_design passes over
+constant nets, so neither the tree stage nor the route stage repaired
+them. Both stages now free the enables for repair_design (commit
+a08be74, first run in rel2).
+
+Attempts on the targets still missed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Attempts (run, figure)
+     - Best figure and what limits it
+   * - setup
+     - full-1 repair on the placement estimate (-183.7 ps); full-2 with
+       the estimate correlated and repair on global-route parasitics
+       (-52.0 ps); ECO threshold swaps on extracted parasitics in full-2
+       and rel1 (TNS -1.92 to -1.85 ns, and -2.59 to -2.43 ns)
+     - -50.7 ps (rel1). The separated word's saturating sum from the
+       combiner's total and chain registers is 23 levels of SLVT logic; the
+       next step is a register between the sum and the saturation in the
+       combiner, an RTL change that moves the word one cycle later.
+   * - hold at FF
+     - full-1 hold repair after the tree (-83.2 ps); full-2 with the scan
+       links reordered by leaf arrival (-7.0 ps, 82 endpoints); rel1 with
+       the ECO's hold swaps (-7.0 ps, 9 endpoints)
+     - -7.0 ps (rel1), scan links whose launching flops have no setup
+       slack to give.
+   * - clk spread at SS
+     - full-1 stock tree (190 ps); gates hung by prediction (t1, 170 ps on
+       the estimate); gate copies placed at their registers and balanced by
+       measured rounds (full-2 153.2 ps, rel1 161.8 ps extracted)
+     - 153.2 ps (full-2). The gated branches' estimate and extraction
+       disagree by 50 to 70 ps; the balance is done on the estimate.
+   * - port skew
+     - full-2 (105.5 ps), rel1 (60.8 ps), both on g_gain group_k registers
+       behind gate copies
+     - 60.8 ps (rel1); same cause as the spread.
+   * - requirement 10
+     - full-1 (seven stages over), full-2 (two, 100.9% and 100.4%), rel1
+       (two, 101.1% and 100.7%)
+     - the lane operand stage's index copy fan-out and the lane scale
+       stage, both limited by setup as above.
+

@@ -152,6 +152,16 @@ failed 14 DRC markers of one rule (first-pass.rst).
      - 11,479.2 (tree stage)
      - 84,445 (tree stage)
      - closure.rst
+   * - rel1
+     - 48aa7f0, clean checkout, resumed at 267b3d8 at the tree stage; make signoff
+     - GDS, full sign-off, own checks and views
+     - -88.0 (sign-off, an unmeetable reset endpoint); -50.7 on register paths
+     - -2,391 (-2,215 on register paths)
+     - +15.6 (SS), -7.0 (FF)
+     - 0
+     - 11,551.2
+     - 85,209
+     - closure.rst
 
 Cells after placement count every placed standard cell but taps, including
 the port and repair buffers and the scan flops.
