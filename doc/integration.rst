@@ -170,7 +170,9 @@ and output delays at a copy are the budget plus the insertion delay above.
 
 The block was timed with a BUFx2 driving each input, a BUFx4 driving each
 clock and 3 fF (streams) or 5 fF (the rest) on each output. The timing
-views leave the drivers out, and the top's own drivers apply.
+views keep the BUFx2 on the data inputs and leave the clock drivers and
+the output loads out, so the top's own clock drivers and loads apply
+(Timing views, below).
 
 Test
 ----
