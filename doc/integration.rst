@@ -240,7 +240,9 @@ the models show ports as that layout times them, and they will change
 with the next routed run. ``make update-views`` copies a new build into
 ``views/``.
 
-``make check-views`` reads the committed views back:
+``make check-views`` reads the views back. The pin and order checks read
+the committed views, and the model check reads the SS model that ``make
+views`` built from the same database and SPEF as its flat timing:
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +261,9 @@ with the next routed run. ``make update-views`` copies a new build into
        compares each port's setup slack with flat timing of the final
        netlist and its SS parasitics. The two count the budgets from
        different clock points, so the check takes each port's outside
-       arrival out of both and allows 10 ps between them.
+       arrival out of both and allows 10 ps between them. The model's
+       comment carries a digest of the database and SPEF it was written
+       from, and the check compares no port if flat timing read others.
    * - ``check-views-order``
      - ``scripts/pin_order.py`` prints the south pin order of the LEF and
        compares it with the interface document's table.
@@ -347,3 +351,9 @@ routed net and 39.2 ps into the model's pin. On ``clk`` the BUFx4 takes
 is late by about 7 ps, and every input reads that much more slack. Until
 the model carries that resistance, a top should allow 15 ps of setup at
 the block's inputs. Hold at FF was not compared.
+
+The comparison only means something for a model and a netlist of the same
+layout. In run rel1, ``make signoff`` compared the committed model of
+full-1 with rel1's flat timing, and 602 of 658 ports came out up to 124 ps
+apart because the layout had changed (Closure of the routed block, The
+views' model check). The check therefore reads the model of its own build.

@@ -59,11 +59,15 @@ update-views: $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_SS.lib $(VIEWS_D
 	@mkdir -p views
 	cp $^ views/
 
-# Read-back checks. They read the committed views unless told otherwise,
-# as in make check-views VIEWS_LEF=build/views/dpd_separator.lef
+# Read-back checks. The pin and order checks read the committed views
+# unless told otherwise, as in make check-views VIEWS_LEF=build/views/dpd_separator.lef.
+# The model check reads the SS model built from the same database and
+# SPEF as its flat timing. Whether the committed copy equals that build
+# is sign-off's rebuilt check.
 VIEWS_LEF ?= views/$(DESIGN).lef
 VIEWS_LIB_SS ?= views/$(DESIGN)_SS.lib
 VIEWS_LIB_FF ?= views/$(DESIGN)_FF.lib
+VIEWS_MODEL ?= $(VIEWS_DIR)/$(DESIGN)_SS.lib
 PIN_ORDER_DOC ?= doc/interface.rst
 VIEWS_CHECKS ?= $(VIEWS_DIR)/checks
 FLAT_PORTS := $(VIEWS_DIR)/checks/flat_ports.tsv
@@ -95,9 +99,9 @@ check-views-pins:
 	$(call views_check,pins,CHECK=pins WRAPPER=$(VIEWS_CHECKS)/pins_top.v $(CHECK_VIEWS_ENV) $(OPENROAD) scripts/check_views.tcl)
 
 # The SS model under the functional budgets, against flat timing
-check-views-model: $(FLAT_PORTS)
+check-views-model: $(FLAT_PORTS) $(VIEWS_MODEL) $(VIEWS_DIR)/$(DESIGN).lef
 	$(call views_check,model,CHECK=model PORT_SLACKS=$(FLAT_PORTS) WRAPPER=$(VIEWS_CHECKS)/wrapper.v \
-	  $(CHECK_VIEWS_ENV) $(STA) scripts/check_views.tcl)
+	  $(CHECK_VIEWS_ENV) VIEWS_MODEL=$(VIEWS_MODEL) VIEWS_LEF=$(VIEWS_DIR)/$(DESIGN).lef $(STA) scripts/check_views.tcl)
 
 # South pin order of the abstract, against the interface document
 check-views-order:
@@ -107,20 +111,20 @@ check-views-order:
 # to M6 in the abstract, 60 ps more setup on ref_valid in the SS model,
 # and ref_data[3] and ref_data[4] swapped in the abstract
 VIEWS_FAULTS := $(VIEWS_DIR)/checks/faults
-check-views-fault: $(FLAT_PORTS)
+check-views-fault: $(FLAT_PORTS) $(VIEWS_MODEL)
 	@mkdir -p $(VIEWS_FAULTS)
 	@sed '/^  PIN clk$$/,/^  END clk$$/ s/LAYER M4 ;/LAYER M6 ;/' $(VIEWS_LEF) > $(VIEWS_FAULTS)/clk_layer.lef
 	@perl -0pe 's/(pin\("ref_valid"\).*?timing_type : setup_rising;\s*rise_constraint\(scalar\) \{\s*values\(")([-0-9.]+)/$$1 . ($$2 + 60)/se' \
-	  $(VIEWS_LIB_SS) > $(VIEWS_FAULTS)/ref_valid_setup.lib
+	  $(VIEWS_MODEL) > $(VIEWS_FAULTS)/ref_valid_setup.lib
 	@sed -e 's/ref_data\[3\]$$/ref_data[swap]/' -e 's/ref_data\[4\]$$/ref_data[3]/' -e 's/ref_data\[swap\]$$/ref_data[4]/' \
 	  $(VIEWS_LEF) > $(VIEWS_FAULTS)/swapped_pins.lef
 	@for entry in "clk_layer:pins:VIEWS_LEF:clk_layer.lef:clk.*M6" \
-	  "ref_valid_setup:model:VIEWS_LIB_SS:ref_valid_setup.lib:ref_valid" \
+	  "ref_valid_setup:model:VIEWS_MODEL:ref_valid_setup.lib:port ref_valid:" \
 	  "swapped_pins:order:VIEWS_LEF:swapped_pins.lef:position 4: the LEF has ref_data.4., the document ref_data.3."; do \
 	  fault=$${entry%%:*}; rest=$${entry#*:}; part=$${rest%%:*}; rest=$${rest#*:}; \
 	  variable=$${rest%%:*}; rest=$${rest#*:}; copy=$(VIEWS_FAULTS)/$${rest%%:*}; expected=$${rest#*:}; \
 	  log=$(VIEWS_FAULTS)/$$fault.log; \
-	  if cmp -s $$copy $(VIEWS_LEF) || cmp -s $$copy $(VIEWS_LIB_SS); then echo "$$fault: the damage changed nothing"; exit 1; fi; \
+	  if cmp -s $$copy $(VIEWS_LEF) || cmp -s $$copy $(VIEWS_MODEL); then echo "$$fault: the damage changed nothing"; exit 1; fi; \
 	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-views-$$part $$variable=$$copy VIEWS_CHECKS=$(VIEWS_FAULTS)/$$fault > $$log 2>&1; then \
 	    echo "$$fault: check-views-$$part passed a damaged copy"; exit 1; fi; \
 	  found=$$(cat $(VIEWS_FAULTS)/$$fault/*.log | grep -m1 -E "^FAIL .*$$expected"); \

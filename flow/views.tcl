@@ -80,6 +80,10 @@ set die [$block getDieArea]
 set die_area [expr {[dbu_to_um [$die dx]] * [dbu_to_um [$die dy]]}]
 set leakage_pw [expr {[lindex [sta::design_power [sta::cmd_scene]] 2] * 1e12}]
 
+# The read-back check compares a model only with flat timing of the same
+# database and SPEF, so their digest goes into the model's comment.
+set source_digest [string range [lindex [exec cat $::env(FINAL_DB) $::env(SPEF_FILE) | sha256sum] 0] 0 15]
+
 set stream [open $library.raw]
 set text [read $stream]
 close $stream
@@ -88,7 +92,7 @@ if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> supply_volts]} {
 }
 set edits [list \
   {comment\s*:\s*"";} \
-  "comment : \"$design_name at $corner, functional mode, from the signed-off database\";" \
+  "comment : \"$design_name at $corner, functional mode, from the signed-off database (database and SPEF sha256 $source_digest)\";" \
   {(voltage_unit\s*:\s*"1v";)} \
   "\\1\n  voltage_map (VDD, $supply_volts);\n  voltage_map (VSS, 0);" \
   {area : [0-9.]+ *\n} \

@@ -308,6 +308,68 @@ constant nets, so neither the tree stage nor the route stage repaired
 them. Both stages now free the enables for repair_design (commit
 a08be74, first run in rel2).
 
+The views' model check
+~~~~~~~~~~~~~~~~~~~~~~
+
+In rel1's ``make signoff``, ``check-views-model`` failed on 602 of 658
+ports, from -35.1 to +124.3 ps at inputs and from -79.0 to +48.2 ps at
+outputs (model minus flat, outside arrival taken out). The check read the
+committed SS model, which is full-1's, and compared it with flat timing of
+rel1's netlist and SPEF. Every setup value and clock-to-output arc had
+moved with the layout, so the figures measured the change between two
+layouts and said nothing about the model.
+
+rel1's database is gone, so we repeated the check on rel2base's
+tree-stage database, with parasitics estimated from placement where the
+views and the flat check read SPEF. The estimate was made after the
+constraints were read, as in the flow's stages. Read before it, a
+``set_load`` drops the estimated wire of the loaded output nets, which
+alone put 23 outputs 10 to 12 ps apart. Read element by element, the
+paths of the failing ports differ in the model's own values::
+
+   port             element (ps)                      full-1 model   this database
+   s_axi_wstrb[0]   setup, falling data                      -65.2          +40.8
+   ref_data[223]    setup, worst edge                       -236.7         -294.0
+   sep_valid        clock to output at 3 fF, derated         621.9          691.1
+   clk              BUFx4 into the pin                        29.8           27.5
+
+The parts outside the model (port delays, drivers, clock pins) stay
+within 2.3 ps of each other. The end list of the reset bound plays no
+part. Without ``-to`` the SS model came out the same byte for byte and
+every port's flat figure was unchanged, except that ``rst_n`` and
+``cfg_rst_n`` then also end at the bypass mux, an unclocked endpoint on
+which the flat check stops with an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SS model compared
+     - Inputs (ps)
+     - Outputs (ps)
+     - Ports over 10 ps
+   * - full-1's, committed
+     - -54.9 to +103.5
+     - -25.0 to +79.5
+     - 547 of 658
+   * - built from the same database
+     - -2.9 to +23.9
+     - -2.2 to +4.5
+     - 1 of 658 (``rst_n``)
+
+The check now reads the SS model that ``make views`` builds next to its
+flat timing (``VIEWS_MODEL``), and the model's comment carries a digest
+of the database and SPEF it was written from. A model with another
+digest, or none, fails the check once without any port being compared.
+The damaged copy of ``check-views-fault`` is now taken from the built
+model, and the check still names ``ref_valid`` (54.8 ps apart on the
+estimate).
+
+``rst_n`` stays 23.9 ps apart. That is the lumped pin of a Liberty model.
+The top's BUFx2 takes 43.3 ps into the model's 15.6 fF pin and 65.0 ps
+into the block's net, whose far end sees a 135 ps edge, and the model's
+clock entry adds 2.3 ps. We keep the 10 ps tolerance, so the check fails
+on ``rst_n`` until the model carries that net.
+
 Attempts on the targets still missed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -115,7 +115,9 @@ switch $check {
     set ::clock_tree_built 1
     read_sdc constraints/func.sdc
     report_checks -path_delay max -group_path_count 1 -format end
+    set source_digest [string range [lindex [exec cat $::env(FINAL_DB) $::env(SPEF_FILE) | sha256sum] 0] 0 15]
     set stream [open $::env(PORT_SLACKS) w]
+    puts $stream "# source $source_digest"
     puts $stream "# mean clk [mean_clock_arrival clk]"
     puts $stream "# mean cfg_clk [mean_clock_arrival cfg_clk]"
     puts $stream "# worst [sta::worst_slack -max]"
@@ -282,7 +284,7 @@ switch $check {
   model {
     # The SS model alone under the functional constraints, in OpenSTA
     foreach lib [concat [corner_libs SS] $macro_libs] { read_liberty $lib }
-    read_liberty $::env(VIEWS_LIB_SS)
+    read_liberty $::env(VIEWS_MODEL)
     write_wrapper [lef_pins $::env(VIEWS_LEF)] $::env(WRAPPER)
     read_verilog $::env(WRAPPER)
     link_design views_top
@@ -292,8 +294,10 @@ switch $check {
     set tolerance $::env(SLACK_TOLERANCE_PS)
     set stream [open $::env(PORT_SLACKS)]
     set flat {}
+    set flat_source ""
     while {[gets $stream line] >= 0} {
-      if {![string match "#*" $line]} {
+      if {[regexp {^# source (\w+)} $line -> flat_source]} {
+      } elseif {![string match "#*" $line]} {
         set fields [split $line \t]
         dict set flat [lindex $fields 0] [lrange $fields 1 end]
       }
@@ -301,6 +305,18 @@ switch $check {
     close $stream
     if {![dict size $flat]} {
       fail "$::env(PORT_SLACKS) has no ports"
+      finish "model timing"
+    }
+
+    # A model of another layout is off at nearly every port, so the ports
+    # are compared only when both sides read the same database and SPEF.
+    set stream [open $::env(VIEWS_MODEL)]
+    set model_source ""
+    regexp {comment : "[^"]*database and SPEF sha256 (\w+)\)";} [read $stream] -> model_source
+    close $stream
+    if {$model_source eq "" || $model_source ne $flat_source} {
+      fail [format "%s was written from database and SPEF %s, flat timing read %s; compare the model built from the same database (make views)" \
+        $::env(VIEWS_MODEL) [expr {$model_source eq "" ? "unknown" : $model_source}] [expr {$flat_source eq "" ? "unknown" : $flat_source}]]
       finish "model timing"
     }
 
