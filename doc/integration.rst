@@ -319,8 +319,8 @@ from delays that already held the 3 fF, and the top's load was then
 counted a second time (592.3 ps instead of 583.4 ps nominal on
 ``sep_valid`` at 3.2 fF).
 
-``check-views-model`` compares the models of run full-1 with flat timing
-as follows, in ps of setup slack with the outside arrival taken out
+``check-views-model`` compares each model with flat timing of its own
+run as follows, in ps of setup slack with the outside arrival taken out
 (model minus flat):
 
 .. list-table::
@@ -330,17 +330,22 @@ as follows, in ps of setup slack with the outside arrival taken out
      - Inputs
      - Outputs
      - Ports over 10 ps
-   * - nominal checks, ``set_load`` in the session
+   * - full-1, nominal checks, ``set_load`` in the session
      - +21.8 to +48.0
      - -20.3 to -10.9
      - 657 of 658
-   * - checks with OCV after the BUFx2, no ``set_load``
+   * - full-1, checks with OCV after the BUFx2, no ``set_load``
      - -2.7 to +14.8
      - -4.3 to +4.7
      - 3 of 658
+   * - rel2, as the line above
+     - -2.7 to +6.6
+     - +1.5 to +4.7
+     - 0 of 658
 
-The check still fails at ``rst_n`` (+14.8), ``ref_data[93]`` (+10.4) and
-``ref_data[86]`` (+10.3), and we keep the 10 ps tolerance. The cause is
+On full-1 the check still failed at ``rst_n`` (+14.8), ``ref_data[93]``
+(+10.4) and ``ref_data[86]`` (+10.3), and we keep the 10 ps tolerance. On
+rel2, ``rst_n`` is the largest at +6.6. The cause is
 a limit of a Liberty model, whose pins are lumped capacitances. A
 driver at the top sees the pin's capacitance but not the resistance of
 the block's net behind it, and on a long net that makes the driver

@@ -343,32 +343,56 @@ which the flat check stops with an error.
 .. list-table::
    :header-rows: 1
 
-   * - SS model compared
+   * - Flat timing
+     - SS model
      - Inputs (ps)
      - Outputs (ps)
      - Ports over 10 ps
-   * - full-1's, committed
+   * - rel1, SPEF
+     - full-1's, committed
+     - -35.1 to +124.3
+     - -79.0 to +48.2
+     - 602 of 658
+   * - rel2base tree stage, estimate
+     - full-1's, committed
      - -54.9 to +103.5
      - -25.0 to +79.5
      - 547 of 658
-   * - built from the same database
+   * - rel2base tree stage, estimate
+     - built from the same database
      - -2.9 to +23.9
      - -2.2 to +4.5
      - 1 of 658 (``rst_n``)
+   * - rel2, SPEF
+     - full-1's, committed
+     - -58.0 to +106.9
+     - -68.4 to +50.5
+     - 435 of 658
+   * - rel2, SPEF
+     - built from the same database
+     - -2.7 to +6.6
+     - +1.5 to +4.7
+     - 0 of 658
 
 The check now reads the SS model that ``make views`` builds next to its
 flat timing (``VIEWS_MODEL``), and the model's comment carries a digest
 of the database and SPEF it was written from. A model with another
 digest, or none, fails the check once without any port being compared.
 The damaged copy of ``check-views-fault`` is now taken from the built
-model, and the check still names ``ref_valid`` (54.8 ps apart on the
-estimate).
+model, and the check still names ``ref_valid`` (-58.0 ps apart on rel2,
+-54.8 ps on the estimate). On rel2, ``make views check-views
+check-views-fault`` passes, and the committed model, given to the check
+by hand, is refused::
 
-``rst_n`` stays 23.9 ps apart. That is the lumped pin of a Liberty model.
-The top's BUFx2 takes 43.3 ps into the model's 15.6 fF pin and 65.0 ps
-into the block's net, whose far end sees a 135 ps edge, and the model's
-clock entry adds 2.3 ps. We keep the 10 ps tolerance, so the check fails
-on ``rst_n`` until the model carries that net.
+   model timing: passed
+   ref_valid_setup: caught (FAIL port ref_valid: setup slack 407.4 ps in the model, 28.8 ps flat, -58.0 ps apart ...)
+   FAIL views/dpd_separator_SS.lib was written from database and SPEF unknown, flat timing read 01866fb16d4884e6; ...
+
+On the estimate ``rst_n`` stays 23.9 ps apart, which is the lumped pin of
+a Liberty model. The top's BUFx2 takes 43.3 ps into the model's 15.6 fF
+pin and 65.0 ps into the block's estimated net, whose far end sees a
+135 ps edge, and the model's clock entry adds 2.3 ps. On rel2's extracted
+net the same port is 6.6 ps apart.
 
 Attempts on the targets still missed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
