@@ -482,8 +482,13 @@ proc chain_source {net} {
 set first_stage {^u_(core|cfg)_reset_sync\.stage1\y}
 set chain_count 8
 set chain_band 8.0
+set clock_means [dict create]
+foreach clock {clk cfg_clk} {
+  dict set clock_means $clock [mean_arrival [register_clock_pins $clock] SS]
+}
 set band_of [dict create]
 set chain_rows {}
+set chain_ends {}
 set listing [open $out/chains.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   # Old order, traced from the scan output back to the scan input
@@ -533,9 +538,32 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach band [lsort -integer -decreasing [dict keys $bands]] {
     lappend order {*}[dict get $bands $band]
   }
-  if {[regexp $first_stage [[lindex $order end] getName]]} {
-    set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+
+  # The chain's ends are port registers, which sign-off holds to the
+  # clock's mean arrival. Latest first, the head would be the latest
+  # register of the chain (a gain gate copy's, 150 ps after the mean in
+  # run rel2) and the tail the earliest, so both ends take the registers
+  # nearest the mean at SS, and the bands run between them. The two links
+  # next to the ends then carry the chain's spread, for hold repair below.
+  set mean [dict get $clock_means [expr {$chain < 7 ? "clk" : "cfg_clk"}]]
+  set offsets {}
+  foreach inst $flops {
+    set arrival [clock_arrival [get_pins [$inst getName]/CLK]]
+    lappend offsets [list $inst [expr {abs([dict get $arrival SS] - $mean)}]]
   }
+  set ranked [lsort -real -index 1 $offsets]
+  set head [lindex $ranked 0 0]
+  set tail ""
+  foreach entry [lrange $ranked 1 end] {
+    if {![regexp $first_stage [[lindex $entry 0] getName]]} {
+      set tail [lindex $entry 0]
+      break
+    }
+  }
+  set middle [lmap inst $order { expr {$inst eq $head || $inst eq $tail ? [continue] : $inst} }]
+  set order [concat [list $head] $middle [list $tail]]
+  lappend chain_ends [format "%d %s %.1f %s %.1f" $chain [$head getName] [lindex $ranked 0 1] \
+    [$tail getName] [lindex [lsearch -inline -index 0 $ranked $tail] 1]]
 
   # Relink: head, links, tail
   set previous ""
@@ -561,6 +589,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 close $listing
 set removed [remove_unloaded_buffers]
 puts "scan chains reordered by arrival band; $removed buffers of the old links removed"
+foreach line $chain_ends { puts "chain ends (chain, head, ps from the mean, tail, ps): $line" }
 step_done "scan chain order"
 
 # Tree report, before the source latency returns with the SDC
