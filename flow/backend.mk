@@ -25,8 +25,8 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256 $(BUILD)/cts/$(DESIGN
 eco: $(BUILD)/eco/$(DESIGN).odb
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256 $(BUILD)/route/$(DESIGN).odb
 	$(call run,eco,SDC_FILE=constraints/func.sdc $(ROUTE_OPENROAD) flow/eco.tcl)
-	@STAGE_DIR=$(BUILD)/eco $(OPENROAD) flow/eco_apply.tcl > $(BUILD)/eco/eco_apply.log 2>&1 || { tail -20 $(BUILD)/eco/eco_apply.log; exit 1; }
-	@cat $(BUILD)/eco/eco.rpt
+	@STAGE_DIR=$(BUILD)/eco SDC_FILE=constraints/func.sdc $(ROUTE_OPENROAD) flow/eco_apply.tcl > $(BUILD)/eco/eco_apply.log 2>&1 || { tail -20 $(BUILD)/eco/eco_apply.log; exit 1; }
+	@cat $(BUILD)/eco/eco.rpt $(BUILD)/eco/eco_cells.rpt
 
 final: $(BUILD)/final/$(DESIGN).gds
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha256 $(BUILD)/eco/$(DESIGN).odb
