@@ -394,6 +394,111 @@ pin and 65.0 ps into the block's estimated net, whose far end sees a
 135 ps edge, and the model's clock entry adds 2.3 ps. On rel2's extracted
 net the same port is 6.6 ps apart.
 
+Run rel2
+--------
+
+Run rel2 is ``make signoff THREADS=8 CPUS=0-7`` from a clean clone of
+commit a08be74, with build/ linked to an empty cache folder. Against rel1
+it carries the reset bound's end list (commit 3956735) and slew repair
+with the test enables free in the tree and route stages (commit a08be74).
+Stage times at eight threads: synthesis 1 minute, floorplan to scan flops
+2, placement 17, stitching 1, tree 23, route 54 (19 of them in repair on
+global-route parasitics), ECO 6, final 2, sign-off 30. A second run,
+rel2base, started beside it at commit 3956735 with six threads, read
+the same placement and tree-stage figures (setup repair 257 buffers and
+2,594 resizes in both) and was stopped at the start of routing to free
+its cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - rel1
+     - rel2
+   * - setup at SS, endpoints, TNS
+     - -50.7 ps (register paths), 111, -2.22 ns
+     - -77.8 ps, 187, -5.07 ns
+   * - hold at FF, TT, SS
+     - -7.0 ps, not recorded, +15.6 ps
+     - -20.1 ps (9 endpoints), -10.6 ps, +1.4 ps
+   * - clock slew at TT
+     - 51.8 ps
+     - 72.9 ps on 3 pins
+   * - port skew at SS
+     - 60.8 ps on 3 registers
+     - 149.6 ps on 4 registers
+   * - data slew misses at SS
+     - 80, worst 0.391 ns
+     - 95, worst 0.360 ns
+   * - clk spread, cfg_clk offset (own figures)
+     - 161.8 ps, 10.7 ps
+     - 215.7 ps, -22.9 ps
+   * - requirement 10 (own stage paths)
+     - 101.1% and 100.7%
+     - 100.8% and 100.4%
+   * - DRC, router markers, LVS, extraction
+     - clean
+     - clean
+   * - IR drop (VDD, VSS)
+     - 1.77%
+     - 1.79%, 1.13%
+
+Sign-off's verdict was ``SIGNOFF FAIL``: routing, drc, lvs and
+parasitics failed only on pending rows of full-2 that the clone's commit
+still held (``nothing fails under the pending row ... remove the row``),
+and slack, clocks and electrical are open.
+
+Of the 187 setup misses, 156 end in the separated word, from the
+combiner's total (126) and chain (30) registers, worst -77.8 ps. The rest
+are the normalizer's queue from the lanes' forget registers (20, worst
+-55.6 ps) and from the accumulators (5, -34.6 ps), and the lane operand
+and scale stages (6, -7.2 ps). The setup figure moved by 27 ps on the
+same RTL, placement and constraints for the word, so the class is
+limited by its logic depth, not by the changes of the run.
+
+The port skew, the hold misses and two of the clock slew pins sit on one
+register, ``u_engine.g_gain[5].group_k[1][9]``, at the head of chain 3.
+The tree stage orders each chain by clock arrival, latest first, so the
+head of every chain is its latest register (0.590 ns at SS against a mean
+of 0.440 ns) and takes ``scan_in`` with its zero minimum input delay; the
+tail is the earliest. Both are port registers. The tree stage now puts the
+registers nearest the mean at both ends (commit 0e5c939).
+
+The test-enable fix shifted the slew misses from the test-enable nets to
+functional nets of high fan-out (``_032860_``, an OR2x2 with 16 loads, and
+the placement buffer ``place10417``, 47 loads), which the global route's
+estimate reads under the limit. The route stage's repair now aims 15%
+under it (commit d1f2912). Faster test-enable trees also opened hold
+misses from ``scan_en`` to SE pins with enables free (ECO, -18.8 ps),
+which neither sign-off mode times, since both hold the enables constant.
+
+Delay cells in the ECO
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage now adds delay cells where its threshold swaps leave an
+endpoint under 2 ps of hold (commit 9d7caaf). A trial on rel2's routed
+database, with the swap list of rel2's own ECO, found 51 such endpoints
+with the enables free and added 73 BUFx2 (R), one or two at each pin,
+each kept only while the pin kept 10 ps of setup. The trial ran an
+earlier version of the script whose step back failed, so 7 endpoints of
+the register port also kept a buffer that cost them their setup (down to
+-30.1 ps). The committed script takes such a buffer out again, which a
+second trial up to the placement step showed on the same database (73
+cells, none on those 7). Placement moved no cell but the new ones
+(largest move 1.1 um), and the incremental global and detailed route
+took 26 minutes and ended with no router marker::
+
+   hold cell: u_engine.g_gain[5].group_k[1][9]$_DFF_P_/SI: BUFx2_ASAP7_75t_R, BUFx2_ASAP7_75t_R, hold -12.1 to 9.2 ps, setup 191.2 to 137.7 ps
+   hold cell: ref_wr_data[106]$_DFFE_PP_/SE: BUFx2_ASAP7_75t_R, hold -18.8 to 2.7 ps, setup 85.4 to 42.6 ps
+   hold endpoints after swaps           51
+   delay cells added                    73
+   router markers after ECO              0
+
+The trial's database was not signed off. Seven endpoints of the register
+port (``s_axi_bvalid`` and others, down to -7.6 ps with the enables free)
+keep no buffer, because the slowest buffer that fits costs them more than
+their setup reserve.
+
 Attempts on the targets still missed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

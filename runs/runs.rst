@@ -162,6 +162,26 @@ failed 14 DRC markers of one rule (first-pass.rst).
      - 11,551.2
      - 85,209
      - closure.rst
+   * - rel2base
+     - 3956735, clean checkout, make signoff THREADS=6 (trial)
+     - tree stage; stopped at the start of routing
+     - -74.4 (tree stage)
+     - -6,376 (tree stage)
+     - +21.4 (SS), +9.9 (FF) (tree stage)
+     -
+     - 11,479.2 (tree stage)
+     - 84,445 (tree stage)
+     - closure.rst
+   * - rel2
+     - a08be74, clean checkout, make signoff
+     - GDS, full sign-off, own checks
+     - -77.8
+     - -5,070
+     - +1.4 (SS), -20.1 (FF)
+     - 0
+     - 11,526.2
+     - 84,893
+     - closure.rst
 
 Cells after placement count every placed standard cell but taps, including
 the port and repair buffers and the scan flops.
