@@ -143,8 +143,39 @@ if {$cells_added > 0} {
 global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
 step_done "global route of the split nets"
 
+# The router can stop on a pin of an untouched cell beside a new one that
+# has lost its access point (DRT-1231). That pin's net loses its wires
+# too and is routed again, up to five times.
+set rerouted {}
+while {$cells_added > 0} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $out/eco_drc.rpt -drc_report_iter_step 10 -verbose 1} message]
+  set router_log [utl::teeStringEnd]
+  if {!$failed} break
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $router_log -> pin_name]} {
+    error $message
+  }
+  if {[llength $rerouted] >= 5} {
+    error "detailed route: pins without access point after 5 rounds: [join $rerouted {, }] $pin_name"
+  }
+  lappend rerouted $pin_name
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$slash - 1}]]]]
+  }
+  if {$inst eq "NULL"} { error "detailed route: no instance for pin $pin_name in the database" }
+  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  set net [$iterm getNet]
+  puts "detailed route: $pin_name has no access point; net [$net getName] is routed again"
+  global_route -start_incremental
+  $iterm disconnect
+  $iterm connect $net
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
+}
 if {$cells_added > 0} {
-  detailed_route -output_drc $out/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
   step_done "detailed route"
 }
 set violations 0
@@ -161,5 +192,6 @@ set summary [open $out/eco_cells.rpt w]
 puts $summary [format "%-28s %10d" "hold endpoints after swaps" [llength $endpoints]]
 puts $summary [format "%-28s %10d" "delay cells added" $cells_added]
 puts $summary [format "%-28s %10d" "hold endpoints left" [llength $unmended]]
+puts $summary [format "%-28s %10d" "nets routed again (DRT-1231)" [llength $rerouted]]
 puts $summary [format "%-28s %10d" "router markers after ECO" $violations]
 close $summary
