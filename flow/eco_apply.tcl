@@ -52,8 +52,14 @@ step_done "swaps and parasitics"
 set hold_target 2.0
 set setup_reserve 10.0
 set delay_masters {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
-set hold_ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-  -slack_max [expr {$hold_target - 0.001}]]
+# The step is off unless ECO_DELAY_CELLS is 1. In run rel3 the router
+# left 1,055 markers (shorts on M2 and M3 by the new cells near the south
+# edge) after 64 rounds, so the release run keeps the swaps alone.
+set hold_ends {}
+if {[info exists ::env(ECO_DELAY_CELLS)] && $::env(ECO_DELAY_CELLS)} {
+  set hold_ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max [expr {$hold_target - 0.001}]]
+}
 set endpoints {}
 foreach end $hold_ends {
   set pin [get_property $end endpoint]
