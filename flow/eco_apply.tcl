@@ -12,10 +12,6 @@ proc step_done {step} {
   puts [format "%s done after %d s" $step [expr {[clock seconds] - $::started}]]
 }
 
-# The global router has to watch every change from here on, or it
-# crashes on the first swap (signal 11 in addDirtyNet)
-global_route -start_incremental
-
 # Swaps
 set stream [open $out/swaps.txt]
 set swapped 0
@@ -56,7 +52,10 @@ set delay_masters {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 # left 1,055 markers (shorts on M2 and M3 by the new cells near the south
 # edge) after 64 rounds, so the release run keeps the swaps alone.
 set hold_ends {}
-if {[info exists ::env(ECO_DELAY_CELLS)] && $::env(ECO_DELAY_CELLS)} {
+set delay_cells [expr {[info exists ::env(ECO_DELAY_CELLS)] && $::env(ECO_DELAY_CELLS)}]
+if {$delay_cells} {
+  # The global router watches every change from here on
+  global_route -start_incremental
   set hold_ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max [expr {$hold_target - 0.001}]]
 }
@@ -146,8 +145,10 @@ if {$cells_added > 0} {
     }
   }
 }
-global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
-step_done "global route of the split nets"
+if {$delay_cells} {
+  global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
+  step_done "global route of the split nets"
+}
 
 # The router can stop on a pin of an untouched cell beside a new one that
 # has lost its access point (DRT-1231). That pin's net loses its wires
