@@ -499,6 +499,98 @@ port (``s_axi_bvalid`` and others, down to -7.6 ps with the enables free)
 keep no buffer, because the slowest buffer that fits costs them more than
 their setup reserve.
 
+Run rel3
+--------
+
+Run rel3 is the release run (runs/release-1.0.rst): ``make signoff
+THREADS=12 CPUS=0-11`` from a clean clone of commit 9d7caaf, with build/
+linked to an empty cache folder, started at 22:29 UTC. Against rel2 it
+carries the chain ends at the mean clock arrival (0e5c939), slew repair
+15% under the limit in the route stage (d1f2912) and the ECO's delay
+cells (9d7caaf). Stage times at twelve threads: synthesis 1 minute,
+floorplan to scan flops 2, placement 23, stitching 1, tree 23, route 40
+(21 of them in repair on global-route parasitics), ECO 5, final 2.
+
+The tree stage picked chain ends within 2.1 ps of the clock's mean
+arrival at SS on the placement estimate, for example::
+
+   chain ends (chain, head, ps from the mean, tail, ps): 3 u_engine.g_gain\[1\].group_k\[1\]\[12\]$_DFF_P_ 0.0 u_engine.g_lane\[1\].u_lane.op_index\[1\]$_DFF_P_ 0.0
+
+The ECO stage failed twice before it ran through. In the first attempt
+the detailed router stopped on a pin beside a new delay cell::
+
+   [ERROR DRT-1231] Pin u_axi_regs.weights\[841\]$_DFF_P_/SE does not have access point
+
+With that pin's net taken off and routed again (commit 426274a), the
+router ran, but it stalled at 1,055 markers for 60 of its 64 rounds
+(25,598, 4,815, 3,681, 1,100, then 1,055), mostly shorts on M2 and M3
+between the new cells' nets and their neighbours near the south-west
+corner, where the 36 cells sat at the scan and register-port pins. The
+stage counted the markers but wrote the database, so the final stage and
+sign-off started on it; both were stopped. The delay cells are now off
+unless ``ECO_DELAY_CELLS=1`` (commits 4a7383a and dbc0844), and the ECO
+stage, final stage and sign-off ran again from the routed database at
+commit dbc0844, with the earlier stages kept by their content stamps.
+The ECO's summary then still read ``router markers after ECO 1055``
+from the first attempt's report, which stays in the stage folder; no
+router ran in that attempt.
+
+The ECO on rel3's routed database, threshold swaps alone::
+
+   figure                           before      after
+   setup slack (ps)                  -50.1      -50.1
+   setup TNS (ps)                  -2289.7    -1999.1
+   hold slack FF (ps)                -10.7       -8.9
+   hold slack SS (ps)                 15.5       15.5
+   slew misses                         0.0        0.0
+   threshold swaps                     593
+   of them for hold                    455
+   hold endpoints left                   8
+
+Sign-off on rel3's final database read ``SIGNOFF FAIL``, 24 passed,
+with electrical failing only on rel1's pending row and rebuilt unable to
+run before the views were built (runs/release-1.0.rst). Against rel2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off and own figures)
+     - rel2
+     - rel3
+   * - setup at SS, endpoints, TNS
+     - -77.8 ps, 187, -5.07 ns
+     - -50.1 ps, 105, -2.00 ns
+   * - hold at FF, TT, SS
+     - -20.1 ps (9), -10.6 ps, +1.4 ps
+     - -2.4 ps (2), +7.6 ps, +15.5 ps
+   * - port skew at SS
+     - 149.6 ps on 4 registers
+     - 37.9 ps, none over
+   * - clock slew at TT
+     - 72.9 ps on 3 pins
+     - 91.3 ps on 16 pins
+   * - data slew misses at SS
+     - 95
+     - 0 (worst 0.304 ns)
+   * - clk spread, cfg_clk offset
+     - 215.7 ps, -22.9 ps
+     - 123.0 ps, -17.3 ps
+   * - SRAM leads outside 30 to 60 ps, hold buffers on SRAM inputs
+     - 4, 21
+     - 2, 103
+   * - requirement 10
+     - 100.8% and 100.4%
+     - 101.1% and 100.1%
+
+The chain ends closed port skew, and with the chain heads no longer the
+latest registers the hold misses from ``scan_in`` went away; the worst
+of the two left is a scan link between the lanes. The slew margin closed data slew. The clock
+slew misses grew to 16 pins, all on registers of the gain gates' copies
+(``g_gain[2].group_k``), whose leaf nets the tree stage does not repair
+after the copies are placed. The setup class is unchanged: the worst of the
+105 endpoints is again the separated word.
+
+
 Attempts on the targets still missed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -511,31 +603,44 @@ Attempts on the targets still missed
    * - setup
      - full-1 repair on the placement estimate (-183.7 ps); full-2 with
        the estimate correlated and repair on global-route parasitics
-       (-52.0 ps); ECO threshold swaps on extracted parasitics in full-2
-       and rel1 (TNS -1.92 to -1.85 ns, and -2.59 to -2.43 ns)
-     - -50.7 ps (rel1). The separated word's saturating sum from the
-       combiner's total and chain registers is 23 levels of SLVT logic; the
-       next step is a register between the sum and the saturation in the
-       combiner, an RTL change that moves the word one cycle later.
+       (-52.0 ps); ECO threshold swaps on extracted parasitics in full-2,
+       rel1, rel2 and rel3 (TNS -2.29 to -2.00 ns in rel3)
+     - -50.1 ps (rel3, -50.7 ps in rel1). The separated word's sum,
+       saturation and rounding from the combiner's total and chain
+       registers is 23 levels of logic in one cycle. A register stage in
+       the combiner (434 flops and one clock gate, the word one cycle
+       later, BLOCKS_DONE's documented timing kept) raised the path's
+       synthesis slack from +69.0 ps to +143.7 ps for the sum and +560.3 ps
+       for the word; it passes the unit tests and the bench, but lets
+       mutant 30 survive, and it has not run through the flow.
    * - hold at FF
      - full-1 hold repair after the tree (-83.2 ps); full-2 with the scan
        links reordered by leaf arrival (-7.0 ps, 82 endpoints); rel1 with
-       the ECO's hold swaps (-7.0 ps, 9 endpoints)
-     - -7.0 ps (rel1), scan links whose launching flops have no setup
-       slack to give.
+       the ECO's hold swaps (-7.0 ps, 9 endpoints); rel3 with the chain
+       ends at the mean arrival (-2.4 ps, 2 endpoints); delay cells in the
+       ECO (rel3, 1,055 router markers, off)
+     - -2.4 ps (rel3), a scan link between the lanes
+       (``op_u_i[11]`` to ``own_u[18]``).
    * - clk spread at SS
      - full-1 stock tree (190 ps); gates hung by prediction (t1, 170 ps on
        the estimate); gate copies placed at their registers and balanced by
-       measured rounds (full-2 153.2 ps, rel1 161.8 ps extracted)
-     - 153.2 ps (full-2). The gated branches' estimate and extraction
-       disagree by 50 to 70 ps; the balance is done on the estimate.
+       measured rounds (full-2 153.2 ps, rel1 161.8 ps, rel2 215.7 ps,
+       rel3 123.0 ps extracted)
+     - 123.0 ps (rel3). The gated branches' estimate and extraction
+       disagree by 50 to 70 ps; the balance is done on the estimate, and
+       the figure moves by up to 90 ps between runs of the same design.
+   * - clock slew at TT
+     - full-2 (77.2 ps, 12 pins), rel1 (51.8 ps, closed), rel2 (72.9 ps,
+       3 pins), rel3 (91.3 ps, 16 pins)
+     - 51.8 ps (rel1); the gain gates' copies' leaf nets, not repaired
+       after the copies are placed.
    * - port skew
-     - full-2 (105.5 ps), rel1 (60.8 ps), both on g_gain group_k registers
-       behind gate copies
-     - 60.8 ps (rel1); same cause as the spread.
+     - full-2 (105.5 ps), rel1 (60.8 ps), rel2 (149.6 ps), rel3 with the
+       chain ends at the mean arrival (37.9 ps)
+     - closed in rel3.
    * - requirement 10
      - full-1 (seven stages over), full-2 (two, 100.9% and 100.4%), rel1
-       (two, 101.1% and 100.7%)
+       (two, 101.1% and 100.7%), rel2 (100.8% and 100.4%), rel3 (101.1%
+       and 100.1%)
      - the lane operand stage's index copy fan-out and the lane scale
        stage, both limited by setup as above.
-

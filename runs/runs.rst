@@ -182,6 +182,16 @@ failed 14 DRC markers of one rule (first-pass.rst).
      - 11,526.2
      - 84,893
      - closure.rst
+   * - rel3
+     - 9d7caaf, clean checkout, make signoff THREADS=12; ECO onward at dbc0844
+     - GDS, full sign-off, own checks and views (release 1.0)
+     - -50.1
+     - -1,999
+     - +15.5 (SS), -2.4 (FF)
+     - 0
+     - 11,583.0
+     - 85,600
+     - release-1.0.rst
 
 Cells after placement count every placed standard cell but taps, including
 the port and repair buffers and the scan flops.
