@@ -71,10 +71,10 @@ origin x0, the top's VSS straps must have their left edges at
 x0 + 3.52 + 10.8 k um.
 
 The specification allows 3% static IR drop per rail. The sign-off run of
-full-1 measured 1.67% (11.7 mV) inside the block, fed at all of its M9
-pins with the workload's 78.9 mW. That leaves 1.33% (9.3 mV at the
-typical corner's 0.7 V) for the top's grid and bumps up to the block's
-pins.
+rel3, the release run, measured 1.79% (12.6 mV) on VDD inside the block,
+fed at all of its M9 pins with the workload's 79.2 mW. That leaves 1.21%
+(8.5 mV at the typical corner's 0.7 V) for the top's grid and bumps up to
+the block's pins.
 
 Clocks
 ------
@@ -179,8 +179,8 @@ Test
 
 Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``, with
 ``scan_en`` and ``test_mode``. Chain 7 holds the 148 ``cfg_clk`` flops,
-and chains 0 to 6 hold the ``clk`` flops, 1,545 in chain 0 and 1,546 in
-each of the others (run full-1). A tester must shift at least 1,546
+and chains 0 to 6 hold the ``clk`` flops, 1,545 or 1,546 each (run
+rel3). A tester must shift at least 1,546
 cycles to load a pattern. The scan flops have only an inverting output,
 so each chain inverts the data an odd or even number of times as its
 length gives.
@@ -233,11 +233,11 @@ view takes the slow clock-to-output and hides hold misses at the top.
        port budget's reference register named
 
 The LEF and the two Liberty models are also committed under ``views/``.
-They come from run full-1: the final database of the flow at commit
-cd38d00 and the parasitics of its sign-off run. That run did not pass
-sign-off (setup -183.7 ps at SS and hold -94.2 ps inside the block), so
-the models show ports as that layout times them, and they will change
-with the next routed run. ``make update-views`` copies a new build into
+They come from run rel3, the release run: its final database (commit
+9d7caaf to routing, dbc0844 from the ECO on) and the parasitics of its
+sign-off run. That run did not pass sign-off (setup -50.1 ps at SS and
+hold -2.4 ps at FF inside the block), so the models show ports as that
+layout times them, and they will change with the next routed run. ``make update-views`` copies a new build into
 ``views/``.
 
 ``make check-views`` reads the views back. The pin and order checks read
@@ -341,6 +341,10 @@ run as follows, in ps of setup slack with the outside arrival taken out
    * - rel2, as the line above
      - -2.7 to +6.6
      - +1.5 to +4.7
+     - 0 of 658
+   * - rel3 (release 1.0), as the line above
+     - -2.7 to +6.3
+     - +1.3 to +4.7
      - 0 of 658
 
 On full-1 the check still failed at ``rst_n`` (+14.8), ``ref_data[93]``
