@@ -11,11 +11,18 @@ copies of the block.
 
 This is release 1.0. The RTL, its testbench, the flow from synthesis to
 GDS with an ECO stage, and the hand-off views with their read-back checks
-are complete. The release run (rel3, `make signoff` from a clean clone of
-commit 9d7caaf, resumed at commit dbc0844 from the ECO stage on, runs/release-1.0.rst) routed the block with no DRC or
-router marker, clean LVS and extraction and 1.79% IR drop, and its views
-passed their checks. The block is **not signed off**: setup on the separated word (-50.1 ps), hold on two scan inputs (-2.4 ps at FF), clock slew behind the gain gates' copies, the clk tree's spread and the cfg_clk offset, two SRAM taps at FF, requirement 10 on two stages, and the order of the views and the `rebuilt` check in `make signoff` remain
-open, each in `signoff/pending` with its figure and cause.
+are complete. The release run, rel3, is `make signoff` from a clean clone
+of commit 9d7caaf, resumed at commit dbc0844 from the ECO stage on
+(runs/release-1.0.rst). It routed the block with no DRC or router marker,
+clean LVS and extraction, no slew or capacitance miss, port skew within
+its limit and 1.79% IR drop, and its views passed their checks.
+
+The block is **not signed off**. Open, each in `signoff/pending` with its
+figure and cause: setup on the separated word (-50.1 ps), hold on two
+scan inputs (-2.4 ps at FF), clock slew behind the gain gates' copies,
+the clk tree's spread and the cfg_clk offset, two SRAM taps at FF,
+requirement 10 on two stages, and the order of the views and the
+`rebuilt` check in `make signoff`.
 
 ![routed layout](runs/route_layout.png)
 
