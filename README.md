@@ -151,7 +151,7 @@ run rel3 at twelve threads on this machine, and of the last CI run.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | the test command, in three parts side by side on their own cores (logs in build/ci): model tests, unit tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement at CI effort with its checks, `signoff run --early` on the placed database, and the floorplan check with its damaged copies | 18 minutes |
+| `make ci` | the test command, in three parts side by side on their own cores (logs in build/ci): model tests, unit tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement at CI effort with its checks, `signoff run --early` on the placed database, and the floorplan check with its damaged copies | 10 minutes (run at commit 3103063) |
 | `make synth`, `floorplan`, `pdn`, `scan` | synthesis, floorplan with the frozen outline and pins, power grid, scan flops | 1, under 1, 2 and under 1 minutes |
 | `make place` | placement with setup repair | 23 minutes |
 | `make stitch` | scan chains stitched on the placed database | 1 minute |
