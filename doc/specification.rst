@@ -454,6 +454,18 @@ for every word already in the pipeline (a credit count of four), so a low
 first update waits until the last sample of separation has been issued,
 because both use the lanes.
 
+The combiner adds up the lanes' products one cycle behind the lanes. In the
+cycle after a sample's last step it registers the 16 biased sums
+Y 2^16 - (SC_0 + ... + SC_7) + SC_c, I and Q for each chain, keeping bits
+41 to 16 and an OR of the bits below. One cycle later it saturates and
+rounds them into the output word. The word takes these two cycles because
+the 42-bit sum with its saturation and rounding missed setup at SS as a
+single stage. A sample's word is therefore handed to the output buffer
+10 + 16/L cycles after the cycle in which the sample is issued (18 at
+L = 2). At L = 4 the four credits then last exactly one round trip of 16
+cycles, so a credit that the output buffer returns is spent in the cycle
+it arrives.
+
 Units
 -----
 

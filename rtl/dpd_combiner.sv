@@ -1,7 +1,8 @@
 // Separation combiner. It sums the lanes' products over the 16/L cycles of a pass, one cycle
 // behind the lanes, plainly for the denominator and from Y 2^16 down for the error and for
-// separation. For separation it also keeps each chain's pair sum SC_c, and in the cycle after
-// the last step forms the output word from Y 2^16 - (SC_0 + ... + SC_7) + SC_c.
+// separation. For separation it also keeps each chain's pair sum SC_c. In the cycle after the
+// last step it registers Y 2^16 - (SC_0 + ... + SC_7) + SC_c for every chain, and one cycle
+// later it saturates and rounds those sums into the output word.
 module dpd_combiner
   import dpd_engine_pkg::*;
 #(
@@ -140,36 +141,68 @@ module dpd_combiner
     end
   end
 
-  // Output word
-  // With the bias already in the total, RNE(x / 2^16) is the upper part of the sum, less one
-  // when the sum sits on a tie with an odd result. Clearing that bit never moves the sum
-  // across a limit.
-  function automatic logic [15:0] output_sample(input logic signed [40:0] total,
-                                                input pair_t chain);
+  // Output sums
+  // The next sample's first step overwrites total and chain at the edge that takes these sums,
+  // so the word cannot be given two cycles as a multicycle path. Only bits 41:16 and an OR of
+  // the bits below are kept, which is all that saturation and rounding look at.
+  typedef struct packed {
+    logic [41:16] upper;
+    logic         sticky;
+  } sum_t;
+
+  function automatic sum_t output_sum(input logic signed [40:0] total, input pair_t chain);
     logic signed [41:0] biased;
     biased = 42'(total) + 42'(chain);
-    if (biased[41:31] != 11'h000 && biased[41:31] != 11'h7FF) begin
-      return biased[41] ? 16'h8000 : 16'h7FFF;
-    end
-    return {biased[31:17], biased[16] && biased[15:0] != 16'd0};
+    return '{upper: biased[41:16], sticky: biased[15:0] != 16'd0};
   endfunction
 
+  logic sum_pending;
   logic word_pending;
+  logic sum_clock;
   logic word_clock;
+  sum_t sum_i [8];
+  sum_t sum_q [8];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      sum_pending      <= 1'b0;
       word_pending     <= 1'b0;
       word_valid       <= 1'b0;
       denominator_done <= 1'b0;
       error_done       <= 1'b0;
     end else begin
-      word_pending     <= pair_kind == KIND_SEPARATE && last;
+      sum_pending      <= pair_kind == KIND_SEPARATE && last;
+      word_pending     <= sum_pending;
       word_valid       <= word_pending;
       denominator_done <= pair_kind == KIND_DENOM && last;
       error_done       <= pair_kind == KIND_ERROR && last;
     end
   end
+
+  dpd_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (sum_pending),
+    .test_enable (test_enable),
+    .gated_clk   (sum_clock)
+  );
+
+  always_ff @(posedge sum_clock) begin
+    for (int c = 0; c < 8; c++) begin
+      sum_i[c] <= output_sum(total_i, chain_i[c]);
+      sum_q[c] <= output_sum(total_q, chain_q[c]);
+    end
+  end
+
+  // Output word
+  // With the bias already in the sum, RNE(x / 2^16) is the upper part of the sum, less one
+  // when the sum sits on a tie with an odd result. Clearing that bit never moves the sum
+  // across a limit.
+  function automatic logic [15:0] output_sample(input sum_t sum);
+    if (sum.upper[41:31] != 11'h000 && sum.upper[41:31] != 11'h7FF) begin
+      return sum.upper[41] ? 16'h8000 : 16'h7FFF;
+    end
+    return {sum.upper[31:17], sum.upper[16] && sum.sticky};
+  endfunction
 
   dpd_clock_gate u_word_gate (
     .clk         (clk),
@@ -180,8 +213,8 @@ module dpd_combiner
 
   always_ff @(posedge word_clock) begin
     for (int c = 0; c < 8; c++) begin
-      word[32*c +: 16]      <= output_sample(total_i, chain_i[c]);
-      word[32*c + 16 +: 16] <= output_sample(total_q, chain_q[c]);
+      word[32*c +: 16]      <= output_sample(sum_i[c]);
+      word[32*c + 16 +: 16] <= output_sample(sum_q[c]);
     end
   end
 

@@ -98,7 +98,7 @@ module dpd_sequencer
   localparam int EXPONENT_UPDATE = WEIGHT_START + 9;
   localparam int SAMPLE_READ     = PERIOD - 4;
   localparam int BANK_SWAP       = PERIOD - 2;
-  localparam int WORD_LATENCY    = 9 + STEPS;
+  localparam int WORD_LATENCY    = 10 + STEPS;
 
   localparam logic signed [9:0] DELTA_EXPONENT = -10'sd21;
 
@@ -224,7 +224,11 @@ module dpd_sequencer
 
   // Separation issue
   // A sample needs an output credit, and samples are 16/L cycles apart. Its read data reach the
-  // regressor three cycles after the read, and its lane commands follow.
+  // regressor three cycles after the read, and its lane commands follow. A credit that comes
+  // back through sep_word_taken is spent in the same cycle, because at L = 4 the four credits
+  // take exactly 16 cycles to go round only that way. block_done is registered to keep the
+  // block's count 9 + 16/L cycles ahead of ENGINE_BUSY falling, now that the output word takes
+  // one cycle more.
   logic [8:0] sample;
   logic [2:0] credits;
   logic [2:0] spacing;
@@ -238,8 +242,8 @@ module dpd_sequencer
   logic       separate_next;
   logic [4:0] word_wait;
 
-  assign issue       = separating && !sample[8] && credits != 3'd0 && spacing == 3'd0;
-  assign block_done  = issue && sample[7:0] == 8'd255;
+  assign issue       = separating && !sample[8] && (credits != 3'd0 || sep_word_taken)
+                    && spacing == 3'd0;
   assign update_read = running && cycle == 9'(SAMPLE_READ) && (lead_in || update != 8'd255);
 
   always_ff @(posedge clk) begin
@@ -249,8 +253,10 @@ module dpd_sequencer
       credits    <= 3'd4;
       spacing    <= 3'd0;
       word_wait  <= 5'd0;
+      block_done <= 1'b0;
     end else begin
-      credits <= credits - 3'(issue) + 3'(sep_word_taken);
+      credits    <= credits - 3'(issue) + 3'(sep_word_taken);
+      block_done <= issue && sample[7:0] == 8'd255;
       if (last_cycle && last_update) begin
         separating <= 1'b1;
         sample     <= 9'd0;
