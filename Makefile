@@ -206,17 +206,19 @@ picture: $(BUILD)/place/$(DESIGN).odb
 route-picture: $(BUILD)/final/$(DESIGN).gds
 	$(PIN) $(PYTHON_EXE) flow/layout_picture.py $< $(FLOW_HOME)/platforms/asap7/lef $(BUILD)/final/route_layout.png
 
-# Full sign-off, outside CI: every stage to GDS, the sign-off command in
-# both modes at every corner with its figures recorded in runs/signoff.csv,
-# then the project's own checks, and the hand-off views from the signed
-# database with their read-back checks. Every part runs; the target fails if any
-# of them failed.
+# Full sign-off, outside CI: every stage to GDS, the hand-off views from
+# the sign-off command's own extraction with their read-back checks, the
+# command in both modes at every corner with its figures recorded in
+# runs/signoff.csv, then the project's own checks. The views come first
+# so that the command's rebuilt check compares them with the committed
+# ones. Every part runs; the target fails if any of them failed.
 .PHONY: signoff
 signoff: final
 	@status=0; \
+	signoff run signoff/$(DESIGN).toml --only parasitics -j $(THREADS) --out $(SIGNOFF_RC) || status=1; \
+	$(MAKE) --no-print-directory -k views check-views check-views-fault || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory -k own-checks own-checks-fault gain-latency-fault check-scan check-scan-fault || status=1; \
-	$(MAKE) --no-print-directory -k views check-views check-views-fault || status=1; \
 	exit $$status
 
 # Scan chains, back end and the own checks on the final layout

@@ -116,9 +116,63 @@ proc iterm_xy {iterm} {
   return [list [dbu_to_um $x] [dbu_to_um $y]]
 }
 
-# Sinks {iterm x y} split across the longer side at the median until each
-# group spans at most the given half-perimeter
+# Macro outlines {xmin ymin xmax ymax} in um
+proc macro_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { dbu_to_um $value }]
+    }
+  }
+  return $boxes
+}
+
+# Sinks on both sides of one macro, split at that macro, or {} if none
+# is found. A leaf net across an SRAM has to go round it: in run rel3 the
+# gain gates' copies drove registers on both sides of a reference SRAM,
+# their leaf nets went 35 um round its end on M2 and M3, and 16 clock
+# pins read 91.3 ps of slew at TT.
+proc split_at_macro {sinks} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    foreach {index low high across across_low across_high} [list 1 $x0 $x1 2 $y0 $y1 2 $y0 $y1 1 $x0 $x1] {
+      # sinks beside the macro, level with it on the other axis
+      set before 0
+      set after 0
+      foreach sink $sinks {
+        set level [lindex $sink $across]
+        if {$level < $across_low || $level > $across_high} continue
+        set value [lindex $sink $index]
+        if {$value < $low} { incr before }
+        if {$value > $high} { incr after }
+      }
+      if {$before && $after} {
+        set middle [expr {($low + $high) / 2.0}]
+        set first {}
+        set second {}
+        foreach sink $sinks {
+          if {[lindex $sink $index] < $middle} {
+            lappend first $sink
+          } else {
+            lappend second $sink
+          }
+        }
+        return [list $first $second]
+      }
+    }
+  }
+  return {}
+}
+
+# Sinks {iterm x y} split at any macro that they lie on both sides of,
+# then across the longer side at the median until each group spans at
+# most the given half-perimeter
 proc split_sinks {sinks span} {
+  set parts [split_at_macro $sinks]
+  if {[llength $parts]} {
+    return [concat [split_sinks [lindex $parts 0] $span] [split_sinks [lindex $parts 1] $span]]
+  }
   set xs [lmap sink $sinks { lindex $sink 1 }]
   set ys [lmap sink $sinks { lindex $sink 2 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -139,6 +193,7 @@ proc split_sinks {sinks span} {
 # gate sits at the centre of its sinks. Gates with more than 200
 # registers already get a full tree of their own and stay whole.
 set gate_span 80.0
+set macro_boxes [macro_boxes]
 set gate_clones 0
 set gates {}
 foreach inst [$block getInsts] {

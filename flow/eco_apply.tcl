@@ -12,6 +12,9 @@ proc step_done {step} {
   puts [format "%s done after %d s" $step [expr {[clock seconds] - $::started}]]
 }
 
+# Router reports of an earlier attempt in this folder
+file delete {*}[glob -nocomplain $out/eco_drc.rpt*]
+
 # Swaps
 set stream [open $out/swaps.txt]
 set swapped 0

@@ -49,8 +49,11 @@ global_route -end_incremental -congestion_report_file $out/congestion_repair_des
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -sequence "unbuffer,vt_swap,sizeup,swap,buffer" -verbose
+# Hold margin: in run rel3 this repair ended at +4.4 ps at FF on the
+# global route's parasitics and extraction then read -10.7 ps, so the
+# margin covers that 15 ps.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin 20 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair_timing.rpt

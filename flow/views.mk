@@ -3,8 +3,9 @@
 VIEWS_DIR := $(BUILD)/views
 FINAL_DB := $(BUILD)/final/$(DESIGN).odb
 FINAL_GDS := $(BUILD)/final/$(DESIGN).gds
-SIGNOFF_DB := $(BUILD)/signoff/full/layout/final.odb
-SPEF_DIR := $(BUILD)/signoff/full/parasitics
+SIGNOFF_RC := $(BUILD)/signoff/rc
+SIGNOFF_DB := $(SIGNOFF_RC)/layout/final.odb
+SPEF_DIR := $(SIGNOFF_RC)/parasitics
 VIEWS_INPUTS := $(FINAL_DB) $(FINAL_GDS) $(SPEF_DIR)/SS.spef $(SPEF_DIR)/FF.spef
 VIEWS_SCRIPTS := $(FLOW_LIB) flow/views.tcl flow/views_sdc.tcl constraints/views.sdc $(SDC_FILES)
 VIEWS_ENV = FLOW_DIR=flow BUILD_DIR=$(BUILD) FINAL_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) SPEF_DIR=$(SPEF_DIR)
@@ -15,9 +16,10 @@ VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef _SS.lib _FF.lib .v _physical.v 
 
 views: $(VIEWS)
 
-# The views are built from the database and the SPEF of the last sign-off
-# run, never from a newer database: the recipe stops if the final
-# database differs from the copy that sign-off extracted. Make does not
+# The views are built from the final database and the SPEF that the
+# sign-off command's parasitics check extracted from it (make signoff runs
+# that check first), never from a newer database: the recipe stops if the
+# final database differs from the copy that was extracted. Make does not
 # rebuild either input, because that would reroute the block.
 $(VIEWS_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
