@@ -67,7 +67,8 @@
       "+test=cfg_reset +seed=8",
       "+test=start_sweep +seed=9",
       "+test=extremes +seed=10",
-      "+test=saturation +seed=11"
+      "+test=saturation +seed=11",
+      "+test=overflow +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

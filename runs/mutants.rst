@@ -52,15 +52,70 @@ default draw:
      - 27 of 30
      - 17 of 20
      - 6, 24, 28; 95, 104, 109
-   * - this bench
+   * - bench of 4fc8485
+     - 28 of 30
+     - 17 of 20
+     - 24, 28; 95, 104, 109
+   * - m0, the same bench on the two-stage combiner (27f671b)
+     - 27 of 30
+     - 17 of 20
+     - 24, 28, 30; 95, 104, 109
+   * - m1, with the run ``overflow``
      - 28 of 30
      - 17 of 20
      - 24, 28; 95, 104, 109
 
-Mutant 30 is caught by ``extremes`` as before. Mutant 6 makes
-ENGINE_BUSY fall eight cycles early and is caught by ``workload``::
+Mutant 6 makes ENGINE_BUSY fall eight cycles early and is caught by
+``workload``::
 
    ERROR at clk cycle 240112: STATUS at edge 240032: ENGINE_BUSY low before block 2's last word first shown at 240034
+
+Mutant 30 and the run ``overflow``
+----------------------------------
+
+Mutant 30 (rtl/dpd_lane.sv:146, lane 1, Q part) holds bit 22 of the
+overflow test of the pass B product shifted left by t at 0. It was caught
+by ``extremes`` by chance, and survived run m0 once the combiner
+registered the separated word in two stages. The samples of that run's
+third block come from a stream that advances every cycle, so the block
+changed with the DUT's timing.
+
+The run ``overflow`` now drives the mutant's case on purpose. One all-zero
+block at m = 6 grows delta I evenly by 52.9 times, and the next block keeps
+that matrix and meets it at full scale. About twenty updates in, the
+rounding of pi and the gain has left the matrix indefinite. Most
+denominators are then clamped (Ed = 0), so t = E' - 6 + 2 sp, and as
+entries saturate the shift is -1 and E' rises by one an update. The bench
+plans the block on a copy of its reference before the block starts. From
+the first clamp on it halves candidate samples, which lowers sp, until
+t = 12 and the Q part of a term G 2^t in lane 1's rows (odd rows at L = 2) lies
+in [2^34, 2^35) in magnitude. Such a term needs one bit more than the 35
+that the write-back path keeps, and bit 22 is the only bit of G above bit
+21 that differs from its sign. The mutant therefore misses the overflow and
+wraps the term to the opposite sign, which moves the new entry away from
+the limit that the RTL writes. Samples, gains and candidates come from a
+random stream of their own and the feedback has no noise, so no stimulus
+depends on when the DUT takes a start or answers a read.
+
+The run fails with a ``stimulus:`` error if its reference meets the
+condition in fewer than two updates, if the block did not keep P, or if the
+block's final matrix differs from the plan. With seed 12 it prints::
+
+   block 1: pass B at t = 12 with a lane 1 Q term in [2^34, 2^35) in 2 updates (5 terms), planned in updates 21 93
+
+On the mutant the first word of that block already differs
+(mutants/runs/30.log.cmd in the folder of run m1 repeats it)::
+
+   ERROR at clk cycle 158129: block 1 word 0: chain 0 I -32768 Q 32767 (expected 32767 32767) chain 1 I -32768 Q 32767 (expected 32767 -32768) ...
+
+Seeds 1 to 24 of the run all planned two updates, passed on the RTL and
+failed on the mutant. The run simulates 162,000 ``clk`` cycles. In run b1
+(``--only design,bench``) it took 1.7 s of CPU, and all twelve runs
+together 23.2 s at a machine load near 4.5. Run m1 is ``signoff run
+signoff/dpd_separator.toml --only mutants -j 3`` with its own output
+folder. The run ``overflow`` does not catch mutant 24, which sits in lane
+0's I part and needs a term between 2^32 and H + 2^31 instead. The new run
+was not simulated at gate level (gatesim was not run).
 
 Mutant 24, a survivor that is not equivalent
 --------------------------------------------
@@ -86,7 +141,8 @@ them, and neither is in the bench:
   with the clamp at 2^32 in every lane and part. It was found after two
   draws, but in a mutants run it did not catch mutant 24, because the mutant sits in one
   lane's I part only, and it lost mutant 30 (bit 22 of the same overflow test
-  left out, in lane 1's Q part), which the unplanned block catches.
+  left out, in lane 1's Q part), which the unplanned block caught at the
+  time.
 - The Python reference model, with pass B patched in a scratch script to
   clamp early in lane 0's I part alone (rows with an even index). Over 30
   seeded blocks each of four stimulus shapes after one to three all-zero

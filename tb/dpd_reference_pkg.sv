@@ -87,6 +87,13 @@ package dpd_reference_pkg;
     int t_low;
     int t_high;
 
+    // pi, gain and pass B exponent of the last update
+    longint last_pi_i[16];
+    longint last_pi_q[16];
+    longint last_k_i[16];
+    longint last_k_q[16];
+    int last_t;
+
     // flags of the last update
     bit flag_exponent;
     bit flag_denominator;
@@ -329,6 +336,11 @@ package dpd_reference_pkg;
         t_low = t;
       if (t > t_high)
         t_high = t;
+      last_pi_i = pi_i;
+      last_pi_q = pi_q;
+      last_k_i = k_i;
+      last_k_q = k_q;
+      last_t = t;
       nmax = 0;
       dmin = HUGE;
       for (int i = 0; i < taps; i++)

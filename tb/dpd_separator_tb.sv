@@ -23,6 +23,7 @@ module dpd_separator_tb;
   localparam int R_MAIN = 0;
   localparam int R_STREAM = 1;
   localparam int R_READY = 2;
+  localparam int R_PLAN = 3;
 
   // capture states
   localparam int CAP_IDLE = 0;
@@ -120,7 +121,7 @@ module dpd_separator_tb;
   end
 
   // random numbers (xorshift, one state per stimulus source)
-  longint unsigned rng_state[3] = '{64'h1, 64'h2, 64'h3};
+  longint unsigned rng_state[4] = '{64'h1, 64'h2, 64'h3, 64'h4};
 
   function automatic longint unsigned next_random(input int which);
     longint unsigned x;
@@ -213,6 +214,8 @@ module dpd_separator_tb;
   int blk_sp_low[MAXB];
   int blk_t_low[MAXB];
   int blk_t_high[MAXB];
+  int blk_overflow_updates[MAXB];
+  int blk_overflow_terms[MAXB];
   logic [3:0] blk_flag[MAXB][256];
   longint blk_wi[MAXB][256][16];
   longint blk_wq[MAXB][256][16];
@@ -298,6 +301,8 @@ module dpd_separator_tb;
       blk_sp_low[b] = 0;
       blk_t_low[b] = 0;
       blk_t_high[b] = 0;
+      blk_overflow_updates[b] = 0;
+      blk_overflow_terms[b] = 0;
       blk_xm1[b] = '0;
       for (int n = 0; n < n256; n++) begin
         blk_port[b][n] = INF;
@@ -987,11 +992,109 @@ module dpd_separator_tb;
     return 1;
   endfunction
 
+  // Pass B terms of the last update in lane 1's rows whose Q part G 2^t lies in [2^34, 2^35)
+  // in magnitude at t = 12. Such a term needs one bit more than the 35 that the write-back path
+  // keeps, and bit 22 is then the only bit of G above bit 21 that differs from its sign.
+  function automatic int overflow_terms(input dpd_reference r);
+    longint g;
+    longint term;
+    int count;
+    count = 0;
+    if (r.last_t != 12 || lanes == 0)
+      return 0;
+    for (int i = 1; i < n16; i += lanes)
+      for (int j = 0; j < n16; j++) begin
+        if (j == i)
+          continue;
+        if (j > i)
+          g = r.last_k_q[i] * r.last_pi_i[j] - r.last_k_i[i] * r.last_pi_q[j];
+        else
+          g = r.last_pi_q[i] * r.last_k_i[j] - r.last_pi_i[i] * r.last_k_q[j];
+        term = g <<< 12;
+        if ((term >= (ONE <<< 34) && term < (ONE <<< 35)) || (term >= -(ONE <<< 35) && term < -(ONE <<< 34)))
+          count++;
+      end
+    return count;
+  endfunction
+
+  function automatic logic [255:0] full_scale_sample();
+    logic [255:0] x;
+    for (int k = 0; k < n16; k++)
+      x[16 * k +: 16] = 16'(pick_range(R_PLAN, -32767, 32767));
+    return x;
+  endfunction
+
+  function automatic logic [255:0] halve_sample(input logic [255:0] x, input int times);
+    longint v;
+    for (int k = 0; k < n16; k++) begin
+      v = s16(x[16 * k +: 16]) >>> times;
+      x[16 * k +: 16] = v[15:0];
+    end
+    return x;
+  endfunction
+
+  // Plans block b, which keeps the matrix that one all-zero block grew from delta I. Full-scale
+  // samples leave that matrix indefinite about twenty updates in, after which most denominators
+  // are clamped (Ed = 0) and t = E' - 6 + 2 sp. From the first clamp on we halve candidate
+  // samples, which lowers sp, until overflow_terms finds a term, in two updates.
+  localparam int OVERFLOW_PLANS = 2;
+  int overflow_plan[$];
+
+  task automatic plan_overflow(input int b, input int m);
+    longint ui[16];
+    longint uq[16];
+    logic [255:0] x;
+    logic [255:0] xp;
+    logic [255:0] base;
+    logic [255:0] candidate;
+    dpd_reference trial;
+    bit clamped;
+    bit found;
+    plan_copy = new model;
+    void'(plan_copy.begin_block(1));
+    overflow_plan.delete();
+    xp = '0;
+    clamped = 0;
+    for (int n = 0; n < n256; n++) begin
+      x = full_scale_sample();
+      found = 0;
+      if (clamped && overflow_plan.size() < OVERFLOW_PLANS) begin
+        for (int k = 0; k < 8 && !found; k++) begin
+          base = (k == 0) ? x : full_scale_sample();
+          for (int h = 0; h <= 12 && !found; h++) begin
+            candidate = halve_sample(base, h);
+            regressor(candidate, xp, ui, uq);
+            trial = new plan_copy;
+            trial.update(ui, uq, 0, 0, m);
+            if (overflow_terms(trial) > 0) begin
+              x = candidate;
+              found = 1;
+            end
+          end
+        end
+      end
+      if (found)
+        overflow_plan.push_back(n);
+      plan_x[n] = x;
+      regressor(x, xp, ui, uq);
+      plan_copy.update(ui, uq, 0, 0, m);
+      if (plan_copy.flag_denominator)
+        clamped = 1;
+      xp = x;
+
+      // Trial copies are freed only when simulation time advances (Verilator defers the
+      // deletes), so each update's search gets a clk cycle of its own to bound the memory.
+      @(negedge clk);
+    end
+    plan_block = b;
+  endtask
+
   function automatic void run_model(input int b);
     longint ui[16];
     longint uq[16];
     logic [255:0] xp;
     bit kept;
+    int terms;
     kept = model.begin_block(blk_keep[b]);
     blk_restart[b] = blk_keep[b] && !kept;
     blk_spread[b] = model.spread_at_start;
@@ -1001,6 +1104,11 @@ module dpd_separator_tb;
       regressor(blk_x[b][n], xp, ui, uq);
       model.update(ui, uq, s16(blk_y[b][n][15:0]), s16(blk_y[b][n][31:16]), blk_m[b]);
       blk_flag[b][n] = {model.flag_weight, model.flag_matrix, model.flag_denominator, model.flag_exponent};
+      terms = overflow_terms(model);
+      if (terms > 0) begin
+        blk_overflow_updates[b]++;
+        blk_overflow_terms[b] += terms;
+      end
       for (int j = 0; j < n16; j++) begin
         blk_wi[b][n][j] = model.w_i[j];
         blk_wq[b][n][j] = model.w_q[j];
@@ -1980,10 +2088,10 @@ module dpd_separator_tb;
   endtask
 
   // channel settings
-  task automatic set_channel(input int kind);
+  task automatic set_channel(input int kind, input int source = R_MAIN);
     for (int j = 0; j < n16; j++) begin
-      gain_i[j] = (j % 2 == 0) ? pick_range(R_MAIN, -1600, 1600) : pick_range(R_MAIN, -400, 400);
-      gain_q[j] = (j % 2 == 0) ? pick_range(R_MAIN, -1600, 1600) : pick_range(R_MAIN, -400, 400);
+      gain_i[j] = (j % 2 == 0) ? pick_range(source, -1600, 1600) : pick_range(source, -400, 400);
+      gain_q[j] = (j % 2 == 0) ? pick_range(source, -1600, 1600) : pick_range(source, -400, 400);
     end
     for (int c = 0; c < n8; c++)
       chain_scale[c] = 256;
@@ -2309,6 +2417,45 @@ module dpd_separator_tb;
       fail("stimulus: the first live block did not restart on the saturation alone");
     if (blk_restart[b[ZERO_BLOCKS + 1]])
       fail("stimulus: the block after the restart did not keep P");
+  endtask
+
+  // One all-zero block at m = 6 grows delta I evenly by 52.9 times, so the next block keeps it
+  // and meets it at full scale. That block is planned by plan_overflow, with the gains drawn
+  // from the planning stream and no noise, so that no stimulus depends on the DUT's timing.
+  task automatic run_overflow();
+    int b[2];
+    string list;
+    set_channel(0, R_PLAN);
+    amp_before = 0;
+    amp_after = 0;
+    noise = 0;
+    ready_mode = 0;
+    configure(6, 1, 1);
+    ref_hold = 0;
+    start_block(b[0], 1);
+    wait_capture(b[0]);
+    plan_overflow(b[0] + 1, 6);
+    start_block(b[1], 1);
+    wait_capture(b[1]);
+
+    // both blocks' updates and separations, with room for the start and the pipeline
+    wait_cycles(2 * 256 * (upd + sep_gap) + 1000);
+    weight_sweep();
+    reg_read(A_STATUS);
+    print_model(b[0]);
+    print_model(b[1]);
+    list = "";
+    foreach (overflow_plan[k])
+      list = {list, $sformatf(" %0d", overflow_plan[k])};
+    $display("block %0d: pass B at t = 12 with a lane 1 Q term in [2^34, 2^35) in %0d updates (%0d terms), planned in updates%s",
+             b[1], blk_overflow_updates[b[1]], blk_overflow_terms[b[1]], list);
+    if (!blk_restart[b[0]] || blk_restart[b[1]])
+      fail("stimulus: the live block did not keep the grown matrix");
+    if (!same_matrix(model, plan_copy))
+      fail("stimulus: the planned block's final matrix differs from its plan");
+    if (overflow_plan.size() < OVERFLOW_PLANS || blk_overflow_updates[b[1]] < OVERFLOW_PLANS)
+      fail($sformatf("stimulus: the reference met t = 12 with a lane 1 Q term in [2^34, 2^35) in %0d updates, fewer than %0d",
+                     blk_overflow_updates[b[1]], OVERFLOW_PLANS));
   endtask
 
   task automatic run_gapped();
@@ -2822,9 +2969,9 @@ module dpd_separator_tb;
     seed = 1;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
-    for (int k = 0; k < 3; k++)
+    for (int k = 0; k < 4; k++)
       rng_state[k] = 64'h9E37_79B9_7F4A_7C15 * longint'(seed * 3 + k + 1);
-    for (int k = 0; k < 3; k++)
+    for (int k = 0; k < 4; k++)
       void'(next_random(k));
     init_blocks();
     for (int k = 0; k < nhist; k++) begin
@@ -2847,6 +2994,7 @@ module dpd_separator_tb;
       "start_sweep": budget = 2;
       "extremes": budget = 3;
       "saturation": budget = ZERO_BLOCKS + 3;
+      "overflow": budget = 3;
       default: begin
         fail($sformatf("unknown test '%s'", test));
         finish_run();
@@ -2866,6 +3014,7 @@ module dpd_separator_tb;
       "cfg_reset": run_cfg_reset();
       "extremes": run_extremes();
       "saturation": run_saturation();
+      "overflow": run_overflow();
       default: run_start_sweep();
     endcase
     wait_cycles(50);
