@@ -45,7 +45,8 @@ $(BUILD)/$(1)/inputs.sha256: FORCE $(filter %/inputs.sha256,$(2))
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stamp,synth,flow/setup.tcl flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES),LANES=$(LANES) PERIOD=$(CLOCK_PERIOD_PS)))
+# Synthesis reads the file list and the period from design.json, not its bench entries
+$(eval $(call stamp,synth,flow/setup.tcl flow/synth.tcl $(RTL_FILES),LANES=$(LANES) PERIOD=$(CLOCK_PERIOD_PS) FILES=$(RTL_FILES)))
 $(eval $(call stamp,floorplan,$(FLOW_LIB) flow/floorplan.tcl $(BUILD)/synth/inputs.sha256,))
 $(eval $(call stamp,pdn,$(FLOW_LIB) flow/pdn.tcl $(BUILD)/floorplan/inputs.sha256,))
 $(eval $(call stamp,scan,$(FLOW_LIB) flow/scan.tcl $(BUILD)/pdn/inputs.sha256,))
