@@ -4,6 +4,10 @@ read_stage route
 read_kit_views {SS FF}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+
+# The enables' own paths from their ports stay out of hold, as at
+# sign-off, where both modes hold them constant
+set_false_path -hold -from [get_ports {scan_en test_mode}]
 set_dont_use [concat $dont_use_cells ICG*]
 set_wire_parasitics
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
