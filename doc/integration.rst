@@ -199,9 +199,11 @@ Views
 -----
 
 ``make views`` writes every view into ``build/views/`` from the final
-database and the parasitics of the last sign-off run (``make signoff``). It
-stops if either is missing, or if the final database is not the one that
-sign-off extracted. The timing views are written in one OpenROAD session
+database and the parasitics that the sign-off command's extraction wrote
+for it (``make signoff`` runs that extraction alone first, then the views,
+then the full sign-off run, whose rebuilt check compares the committed
+views with these). It stops if either is missing, or if the final
+database is not the one that was extracted. The timing views are written in one OpenROAD session
 each, with that corner alone, because with several corners loaded the fast
 view takes the slow clock-to-output and hides hold misses at the top.
 
@@ -226,7 +228,7 @@ view takes the slow clock-to-output and hides hold misses at the top.
      - without and with filler and tap cells
    * - SPEF
      - ``dpd_separator_SS.spef``, ``dpd_separator_FF.spef``
-     - the sign-off run's extraction
+     - the sign-off command's extraction
    * - SDC
      - ``dpd_separator_func.sdc``, ``dpd_separator_shift.sdc``
      - each mode's constraints written out on the routed block, with every
