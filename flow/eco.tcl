@@ -10,7 +10,8 @@ read_sdc $::env(SDC_FILE)
 set_false_path -hold -from [get_ports {scan_en test_mode}]
 set_dont_use [concat $dont_use_cells ICG*]
 set_wire_parasitics
-set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
+# Clock nets from M5 up, as in the route stage
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock M5-$signal_layer_max
 set block [ord::get_db_block]
 set out $::env(STAGE_DIR)
 set started [clock seconds]

@@ -17,7 +17,13 @@ proc step_done {step} {
 # room for the detailed router; an overflow stops the stage. There is
 # no pin_access ahead of it, because detailed_route repeats that step
 # in the same session (10 minutes at 90,000 cells).
-set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
+# Clock nets from M5 up, the layer that the tree stage's estimate takes.
+# From M4 they went round the SRAMs on M4 in run rel4, where one branch of
+# the tree's west half read 107.0 ps at global route against 36.7 ps on
+# the estimate; on the same database M5 to M7 cut the registers' arrival
+# range from 147 to 87 ps and the worst setup slack from -117.7 to
+# -91.8 ps at global route, before repair.
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock M5-$signal_layer_max
 set_global_routing_layer_adjustment $signal_layer_min-$signal_layer_max 0.25
 if {[catch {
   global_route -congestion_iterations 30 -congestion_report_file $out/congestion.rpt -verbose
