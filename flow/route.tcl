@@ -43,13 +43,12 @@ set grt_setup_before [sta::worst_slack -max -scene SS]
 set grt_hold_before [sta::worst_slack -min -scene FF]
 puts [format "global-route timing before repair: setup %.1f ps (SS), hold %.1f ps (FF)" $grt_setup_before $grt_hold_before]
 # Slew repair with the test enables free, as in placement and the tree,
-# and legalization with a wide search, because a buffer on a long wire can
-# land in the matrix channel, which has no rows, over 27 um from a site
-# (run rel5's first attempt stopped there with DPL-0036).
 # so that their fan-out is repaired too. The global route's estimate
 # reads slew under extraction on long nets (run rel2 kept 95 pins over
 # 0.32 ns at SS at sign-off, up to 0.360 ns, after this repair), so the
-# repair aims 15% under the limit.
+# repair aims 15% under the limit. Legalization searches wide, because a
+# buffer on a long wire can land in the matrix channel, which has no
+# rows, over 27 um from a site (DPL-0036 in run rel5's first attempt).
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 15
 global_route -start_incremental
