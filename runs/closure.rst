@@ -591,6 +591,212 @@ after the copies are placed. The setup class is unchanged: the worst of the
 105 endpoints is again the separated word.
 
 
+Runs rel4 and rel5
+------------------
+
+Run rel4 carries four changes against rel3, each from one of its reports.
+
+- The combiner registers the 16 biased sums (bits 41 to 16 and a sticky
+  bit) in the cycle after a sample's last step and saturates and rounds
+  them into the separated word one cycle later. rel3's worst 105 setup
+  endpoints ended in that word, a 42-bit sum with saturation and rounding
+  in one cycle (23 levels). The word comes one cycle later
+  (WORD_LATENCY 10 + 16/L), a credit returned through ``sep_word_taken``
+  can be spent in the same cycle, and ``block_done`` is registered, so
+  BLOCKS_DONE keeps the timing that the interface document states. The
+  change adds 434 flops and one clock gate. The bench run ``overflow``
+  came with it, because mutant 30 no longer showed in ``extremes``
+  (runs/mutants.rst).
+- The tree stage splits a clock gate's registers at any SRAM they lie on
+  both sides of before it copies the gate. In rel3 the gain gates' copies
+  drove registers on both sides of ``u_ref_ram_b1_hi``, their leaf nets
+  went 35 um round the SRAM's north end on M2 and M3, and 16 clock pins
+  read 91.3 ps of slew at TT::
+
+     clknet_1_0__leaf_u_engine.g_gain[2].group_clock_copy1: 7 loads, 20.7 fF of wire, 4.5 kOhm
+     clkbuf_1_0__f_u_engine.g_gain[2].group_clock_copy1/Y   slew 14.8 ps
+     u_engine.g_gain[2].group_k[0][26]$_DFF_P_/CLK          slew 88.8 ps
+
+- The route stage repairs hold with a 15 ps margin (rel3 ended its repair
+  at +4.4 ps at FF and extraction read -10.7 ps), with the test enables'
+  port paths out of hold, as at sign-off.
+- ``make signoff`` runs the sign-off command's extraction alone first and
+  builds the views from it, so that the full run's rebuilt check finds
+  them.
+
+rel4's first route attempt used a 20 ps margin with the enables' port
+paths still in. Its hold repair found 9,888 endpoints, most of them scan
+enable pins fed from ``scan_en``, and had added 4,478 buffers when it was
+stopped. The false path and the 15 ps margin came from that.
+
+At global route rel4 read -117.7 ps before repair and -98.1 ps after it,
+with two classes of paths at the top: the lane operand stage (a lane's
+weight select and rounding, from the sequencer's index copies) and the
+combiner's chain sum into ``total_i`` and ``total_q`` (from
+``pair_index``). Both carry far more clock skew than on the tree stage's
+estimate. The launch of ``pair_index[2]`` arrives at 622.0 ps and the
+capture at ``total_i[39]`` at 468.7 ps::
+
+   tree stage (placement estimate):  clkbuf_1_0_0_clk_regs  36.7 ps
+   global route:                     clkbuf_1_0_0_clk_regs 107.0 ps
+                                     clkbuf_3_2_0_clk_regs  68.3 ps (43.8)
+                                     clkbuf_5_11_0_clk_regs 68.2 ps (42.2)
+
+The tree stage estimates clock wires with M5's resistance, but the global
+router may take clock nets from M4 up, and the west half's branches went
+round the reference SRAMs on M4. A global route of rel4's tree database
+with clock nets on M5 to M7 (commit ee08095) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route of rel4's tree database, before repair
+     - clock nets M4 to M7
+     - clock nets M5 to M7
+   * - register clock arrival, 1st to 99th percentile (SS and FF)
+     - 494.7 to 641.3 ps
+     - 456.8 to 544.2 ps
+   * - setup at SS, TNS
+     - -117.7 ps, -47.4 ns
+     - -91.8 ps, -12.1 ns
+
+Run rel5 is rel4 with that change from the route stage on: ``make signoff
+THREADS=8 CPUS=7-14`` in a clone of commit ee08095, with rel4's stage
+folders from synthesis to the tree copied in. Their content stamps
+matched, so make kept them.
+
+Run rel4 to sign-off
+~~~~~~~~~~~~~~~~~~~~
+
+rel4 itself (clock nets from M4) went on to sign-off at commit c6c02ff,
+``make signoff THREADS=8 CPUS=0-7`` in a clean clone, with synthesis to
+the tree from commit 028fb56 kept by their stamps. Synthesis's log of
+this run was overwritten by a stopped restart; its reports are kept.
+Its ECO on extracted parasitics::
+
+   figure                           before      after
+   setup slack (ps)                  -87.1      -87.1
+   setup TNS (ps)                  -2512.9    -2356.2
+   hold slack FF (ps)                 -5.7        2.0
+   hold slack SS (ps)                 22.5       26.9
+   slew misses                        19.0       19.0
+   threshold swaps                     371
+   of them for hold                     76
+   hold endpoints left                   0
+
+Sign-off read setup -87.1 ps at SS (82 endpoints, -2.36 ns), worst from
+``index_copy[4]`` to lane 0's ``op_a_q[0]``. Hold failed at FF by
+24.9 ps on 206 input paths from ``ref_data`` to ``ref_wr_data``: sign-off
+takes a port's budget from a reference register, here a gain register
+whose clock arrives 90 ps before ``ref_wr_data``'s, and port skew failed
+with it (54.7 ps at SS against 44.4 ps, 320 of 1,114 port registers
+over, the late ones in the capture unit in the west half). Clock slew
+passed on every pin, so the split at the SRAMs closed that class. 19 data
+pins missed the slew limit (0.349 ns against 0.32 ns), which the ECO's
+threshold swaps cannot mend. ``rebuilt`` now ran and compared rel3's
+committed views with rel4's, which differ. The views' model check failed
+on ``rst_n`` (+11.6 ps apart against a tolerance of 10 ps, the lumped pin
+the integration notes describe).
+
+The route stage's 15 ps margin took the hold buffers from 5,828 in rel3's
+final database to 8,728 in rel4's, 3,499 of them on scan inputs, and
+closed hold on the block's own paths at the ECO (0 endpoints left).
+
+Run rel5
+~~~~~~~~
+
+rel5 ran the route stage and everything after it on rel4's tree database
+with clock nets on M5 to M7 and a wider legalization search after repair
+(commit c7d8ecb; the first attempt stopped at DPL-0036 on one repair
+buffer). Stage times at eight threads: route 63 minutes (31 of them in
+repair on global-route parasitics), ECO 5, final 1, the extraction alone
+6, views 15 and sign-off about 35. The synthesis-to-tree stages it kept
+took 1, 2, 8, 1 and 14 minutes in rel4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rel4 (clock nets from M4)
+     - rel5 (clock nets from M5)
+   * - setup at global route, before and after repair
+     - -117.7 ps, -98.1 ps
+     - -91.8 ps, -33.1 ps
+   * - hold buffers from the route stage's repair
+     - 3,933
+     - 2,910
+   * - ECO: setup, TNS (own extraction)
+     - -87.1 ps, -2.36 ns
+     - -21.9 ps, -0.14 ns
+   * - sign-off setup at SS, endpoints
+     - -87.1 ps, 82
+     - -21.9 ps, 13
+   * - sign-off hold at FF, TT, SS
+     - -24.9 ps (206 input paths), -14.4 ps, -6.4 ps
+     - met at every corner, both modes
+   * - port skew at SS, clock slew at TT
+     - 54.7 ps (320 registers over), met
+     - met, met
+   * - data slew misses
+     - 19 (0.349 ns)
+     - 39 (0.382 ns), one net
+
+Sign-off on rel5 read ``SIGNOFF FAIL``, 24 passed; failed: clocks,
+electrical; open: slack, rebuilt. Every clock item passed (clock slew
+24.7 ps at TT, port skew 33.9 ps at SS); ``clocks`` failed only because
+its pending row from rel3 no longer covered a failure, and the row is
+gone. ``rebuilt`` compared rel3's committed views with rel5's; with
+rel5's committed, ``signoff run --only rebuilt,bench,gatesim`` at commit
+725693a on rel5's build passed 3 of 3 views, and 12 of 12 bench runs on
+the RTL and both netlists, the run ``overflow`` included. Hold met at
+every corner in both modes (+2.2 ps at FF). The setup misses are 13
+lane operand endpoints, launched from ``index_copy[4]`` at 504.8 ps and
+captured at 419.6 ps, 85 ps of skew on a 792 ps data path. The 39 slew
+pins are the 69 inputs' net of one BUFx10 repair buffer on the matrix
+bank select.
+
+The own checks on rel5 (the damaged-input runs and the scan shift had
+not finished when this record was written):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rel3
+     - rel4
+     - rel5
+   * - clk spread at SS, cfg_clk against clk
+     - 121.7 ps, -17.3 ps
+     - 137.7 ps, -44.8 ps
+     - 86.3 ps, -7.3 ps
+   * - SRAM leads outside 30 to 60 ps at FF, hold buffers on SRAM inputs
+     - 2, 103
+     - 3, 255
+     - 4, 384
+   * - requirement 10 stages over 100%
+     - lane operand 101.1%, lane scale 100.1%
+     - lane operand 109.8%, lane scale 104.2%
+     - lane operand 102.5%
+   * - hold buffers in the final database
+     - 5,828
+     - 8,728
+     - 7,397
+
+rel3's spread is 121.7 ps, not the 123.0 ps recorded in runs/release-1.0.rst.
+That report came from a design-figures run on the first ECO attempt's
+final database, which was still running when the final stage wrote the
+database that sign-off used; the run on that database was stopped, and
+its damaged-input run, which measures the same spread, read 121.7 ps.
+
+Two trials at the tree stage tried to balance the free register tree's
+leaves by moving a leaf buffer's input to a nearby tree net, as the
+gated branches are balanced (rel4's stitched database, CTS_TREE_ONLY,
+placement estimate; not committed). Moving early and late leaves, onto
+any tree net, made 1,131 moves and raised the spread from 95.0 to
+116.5 ps; moving only late leaves onto buffer-driving nets made 430 and
+gave 103.1 ps. The prediction, an arrival plus the leaf's own delay,
+ignores the wire and the load that a move adds, so both overshot.
+
 Attempts on the targets still missed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -604,43 +810,52 @@ Attempts on the targets still missed
      - full-1 repair on the placement estimate (-183.7 ps); full-2 with
        the estimate correlated and repair on global-route parasitics
        (-52.0 ps); ECO threshold swaps on extracted parasitics in full-2,
-       rel1, rel2 and rel3 (TNS -2.29 to -2.00 ns in rel3)
-     - -50.1 ps (rel3, -50.7 ps in rel1). The separated word's sum,
-       saturation and rounding from the combiner's total and chain
-       registers is 23 levels of logic in one cycle. A register stage in
-       the combiner (434 flops and one clock gate, the word one cycle
-       later, BLOCKS_DONE's documented timing kept) raised the path's
-       synthesis slack from +69.0 ps to +143.7 ps for the sum and +560.3 ps
-       for the word; it passes the unit tests and the bench, but lets
-       mutant 30 survive, and it has not run through the flow.
+       rel1, rel2 and rel3 (-50.1 ps, the separated word); the combiner's
+       register stage (rel4, -87.1 ps, the lane operand stage and the
+       combiner's chain sum behind a slow clock branch); clock nets on M5
+       to M7 (rel5, -21.9 ps)
+     - -21.9 ps (rel5) on 13 lane operand endpoints: a 16-way weight
+       select and the operand's rounding in one cycle, with 85 ps of
+       clock skew against it from the tree's late north-west corner.
+       Next steps: the weight operand rounded before the select (an RTL
+       change), or the index copies clocked from an earlier branch.
    * - hold at FF
      - full-1 hold repair after the tree (-83.2 ps); full-2 with the scan
        links reordered by leaf arrival (-7.0 ps, 82 endpoints); rel1 with
        the ECO's hold swaps (-7.0 ps, 9 endpoints); rel3 with the chain
        ends at the mean arrival (-2.4 ps, 2 endpoints); delay cells in the
-       ECO (rel3, 1,055 router markers, off)
-     - -2.4 ps (rel3), a scan link between the lanes
-       (``op_u_i[11]`` to ``own_u[18]``).
+       ECO (rel3, 1,055 router markers, off); a 15 ps margin at global
+       route (rel4, block paths closed, input ports -24.9 ps behind the
+       slow branch; rel5, closed)
+     - closed in rel5 (+2.2 ps at FF), with 7,397 hold buffers.
    * - clk spread at SS
      - full-1 stock tree (190 ps); gates hung by prediction (t1, 170 ps on
        the estimate); gate copies placed at their registers and balanced by
        measured rounds (full-2 153.2 ps, rel1 161.8 ps, rel2 215.7 ps,
-       rel3 123.0 ps extracted)
-     - 123.0 ps (rel3). The gated branches' estimate and extraction
-       disagree by 50 to 70 ps; the balance is done on the estimate, and
-       the figure moves by up to 90 ps between runs of the same design.
+       rel3 121.7 ps extracted); copies split at the SRAMs (rel4,
+       137.7 ps with clock nets from M4); clock nets on M5 to M7 (rel5,
+       86.3 ps); free-leaf balancing at the tree stage (two trials, 116.5
+       and 103.1 ps against 95.0 ps on the estimate, not committed)
+     - 86.3 ps (rel5). The register tree's north-west corner is late on
+       the estimate already; the balancing step works on the estimate,
+       whose clock wires now agree better with the routed ones.
    * - clock slew at TT
      - full-2 (77.2 ps, 12 pins), rel1 (51.8 ps, closed), rel2 (72.9 ps,
-       3 pins), rel3 (91.3 ps, 16 pins)
-     - 51.8 ps (rel1); the gain gates' copies' leaf nets, not repaired
-       after the copies are placed.
+       3 pins), rel3 (91.3 ps, 16 pins), rel4 with the copies split at
+       the SRAMs (closed)
+     - closed in rel4 and rel5 (24.7 ps).
    * - port skew
      - full-2 (105.5 ps), rel1 (60.8 ps), rel2 (149.6 ps), rel3 with the
-       chain ends at the mean arrival (37.9 ps)
-     - closed in rel3.
+       chain ends at the mean arrival (37.9 ps), rel4 (54.7 ps), rel5
+       (33.9 ps)
+     - closed in rel5.
    * - requirement 10
      - full-1 (seven stages over), full-2 (two, 100.9% and 100.4%), rel1
        (two, 101.1% and 100.7%), rel2 (100.8% and 100.4%), rel3 (101.1%
-       and 100.1%)
-     - the lane operand stage's index copy fan-out and the lane scale
-       stage, both limited by setup as above.
+       and 100.1%), rel4 (109.8% and 104.2%), rel5 (102.5%, one stage)
+     - the lane operand stage, 102.5% (rel5), the setup miss above.
+   * - SRAM taps at FF
+     - taps by prediction at the tree stage in full-2, rel1, rel2 and
+       rel3 (2 outside), rel4 (3), rel5 (4)
+     - rel5: four of eight within 30 to 60 ps; the taps are chosen on the
+       estimate and moved by the route's clock wiring.

@@ -192,6 +192,26 @@ failed 14 DRC markers of one rule (first-pass.rst).
      - 11,583.0
      - 85,600
      - release-1.0.rst
+   * - rel4
+     - c6c02ff, clean checkout (028fb56 to the tree), make signoff THREADS=8
+     - GDS, full sign-off, own checks (their damaged inputs and the scan shift stopped)
+     - -87.1
+     - -2,356
+     - -6.4 (SS), -24.9 (FF)
+     - 0
+     - 11,880.8
+     - 88,211
+     - closure.rst
+   * - rel5
+     - c7d8ecb, make signoff THREADS=8 from the route stage on rel4's tree database (clock nets on M5 to M7)
+     - GDS, full sign-off, views, own checks
+     - -21.9
+     - -142
+     - +8.1 (SS), +2.2 (FF)
+     - 0
+     - 11,768.7
+     - 86,767
+     - closure.rst
 
 Cells after placement count every placed standard cell but taps, including
 the port and repair buffers and the scan flops.
