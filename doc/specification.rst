@@ -652,7 +652,7 @@ serpentine, east through its lower half and back west through its upper
 half, so both ends of every chain sit near the scan pins on the west edge.
 The ASAP7 scan flops have only an inverted output, so each link inverts and
 a chain of odd length inverts its stream. A tester must shift at least the
-longest chain's length (1,546 flops at the freeze netlist) to load a
+longest chain's length (1,546 flops at the freeze netlist, 1,608 since the combiner's register stage) to load a
 pattern.
 
 Floorplan
