@@ -45,8 +45,8 @@ signal wiring density over the standard cells (`make route-picture`).
 - `doc/integration.rst`: what the chip team needs to place and time a copy,
   and the timing views.
 - `runs/`: the run table, the records of runs that decided something and
-  the release record; `runs/signoff.csv` holds the figures of the release
-  run.
+  the release record; `runs/signoff.csv` holds the figures of run rel5's
+  sign-off.
 
 ## Targets and results
 
