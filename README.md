@@ -23,10 +23,10 @@ both modes and clock slew and port skew within their limits, and its
 views passed their checks and equal the committed ones.
 
 The block is **not signed off**. Open, each in `signoff/pending` with its
-figure and cause: setup at SS (@SETUP@ on @SETUP_N@ endpoints of the lane
-operand stage), 39 data pins over the slew limit on one buffered select
-net, the clk tree's spread, the cfg_clk offset and the SRAM taps at FF,
-and requirement 10 on @R10_N@.
+figure and cause: setup at SS (-21.9 ps on 13 endpoints of the lane
+operand stage, which also puts requirement 10 at 102.5% there), 39 data
+pins over the slew limit on one buffered select net, the clk tree's
+spread (86.3 ps against 60 ps) and four SRAM taps at FF.
 
 ![routed layout](runs/route_layout.png)
 
