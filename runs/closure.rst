@@ -605,8 +605,10 @@ Run rel4 carries four changes against rel3, each from one of its reports.
   can be spent in the same cycle, and ``block_done`` is registered, so
   BLOCKS_DONE keeps the timing that the interface document states. The
   change adds 434 flops and one clock gate. The bench run ``overflow``
-  came with it, because mutant 30 no longer showed in ``extremes``
-  (runs/mutants.rst).
+  followed, because mutant 30 no longer showed in ``extremes``
+  (runs/mutants.rst). rel4 and rel5 ran from a branch without it, whose
+  flow scripts equal main's; its RTL and gate-level runs on rel5's
+  netlists passed in a separate ``signoff run --only bench,gatesim``.
 - The tree stage splits a clock gate's registers at any SRAM they lie on
   both sides of before it copies the gate. In rel3 the gain gates' copies
   drove registers on both sides of ``u_ref_ram_b1_hi``, their leaf nets
