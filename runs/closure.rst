@@ -607,7 +607,8 @@ Run rel4 carries four changes against rel3, each from one of its reports.
   change adds 434 flops and one clock gate. The bench run ``overflow``
   followed, because mutant 30 no longer showed in ``extremes``
   (runs/mutants.rst). rel4 and rel5 ran from a branch without it, whose
-  flow scripts equal main's; its RTL and gate-level runs on rel5's
+  stage scripts equal main's (main also changes the synthesis stamp's
+  inputs and the views' header text); its RTL and gate-level runs on rel5's
   netlists passed in a separate ``signoff run --only bench,gatesim``.
 - The tree stage splits a clock gate's registers at any SRAM they lie on
   both sides of before it copies the gate. In rel3 the gain gates' copies
