@@ -758,8 +758,11 @@ captured at 419.6 ps, 85 ps of skew on a 792 ps data path. The 39 slew
 pins are the 69 inputs' net of one BUFx10 repair buffer on the matrix
 bank select.
 
-The own checks on rel5 (the damaged-input runs and the scan shift had
-not finished when this record was written):
+The own checks on rel5 ran to their end: the gain step took 10 cycles in
+all 768 steps on the RTL and the final netlist, the four-state gate
+simulation and the scan shift through all eight chains (1,607 or 1,608
+flops, 148 on ``cfg_clk``) passed, and every damaged input was caught.
+Their figures against the earlier runs:
 
 .. list-table::
    :header-rows: 1
