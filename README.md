@@ -19,8 +19,10 @@ margin. The figures below come from run rel5 (commit c7d8ecb), `make
 signoff` with the synthesis-to-tree stages of rel4's clean checkout
 (runs/closure.rst, Runs rel4 and rel5). It routed the block with no DRC
 or router marker, clean LVS and extraction, hold met at every corner in
-both modes and clock slew and port skew within their limits, and its
-views passed their checks and equal the committed ones.
+both modes and clock slew and port skew within their limits. Its views
+passed their checks and equal the committed ones, and the own checks
+(gain latency, four-state gates, scan shift through every chain) passed
+with each damaged input caught.
 
 The block is **not signed off**. Open, each in `signoff/pending` with its
 figure and cause: setup at SS (-21.9 ps on 13 endpoints of the lane
@@ -167,7 +169,7 @@ runs rel4 and rel5 at eight threads on this machine, and of the last CI run.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | the test command, in three parts side by side on their own cores (logs in build/ci): model tests, unit tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement at CI effort with its checks, `signoff run --early` on the placed database, and the floorplan check with its damaged copies | 10 minutes (CI at commit 3103063); 12.5 minutes on seven cores in a rehearsal of `.ci/run` at commit 8d3aa7b |
+| `make ci` | the test command, in three parts side by side on their own cores (logs in build/ci): model tests, unit tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement at CI effort with its checks, `signoff run --early` on the placed database, and the floorplan check with its damaged copies | 10 minutes (CI at commit 3103063); 10.6 minutes on seven cores in a rehearsal of `.ci/run` at commit 815508c |
 | `make synth`, `floorplan`, `pdn`, `scan` | synthesis, floorplan with the frozen outline and pins, power grid, scan flops | 1, under 1, 2 and under 1 minutes |
 | `make place` | placement with setup repair | 8 minutes |
 | `make stitch` | scan chains stitched on the placed database | 1 minute |
