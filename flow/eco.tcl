@@ -124,6 +124,258 @@ proc hold_path_cells {endpoint} {
   return [lreverse $cells]
 }
 
+# Setup by useful skew in the routed clock tree
+# The paths that still miss after repair_timing's data-path swaps are
+# launched at late leaves and captured at early ones: in run rel8
+# index_copy[4] launched at 493 ps and lane 0's op_a_q[0] captured at
+# 422 ps (SS), 71 ps of the tree's spread against the path, and the
+# capturing SDFHx1 on LVT took 21.8 ps of setup time. The clock tree's
+# cells keep their footprint and pins through a threshold swap too, so
+# arrivals can move without new routing. For each register pair that misses, the step tries
+# the next faster flavour on the capturing register (a shorter setup
+# time), on the launching register and on each clock cell of the launch
+# branch below the cell that the two branches share, and the next slower
+# flavour on each clock cell of the capture branch below it. A move stays
+# only if the worst setup slack at SS rises, or the total negative slack
+# falls while the worst stays, and the worst hold slack at FF and at SS
+# stays at the hold target or at its value before the move with no new
+# negative hold slack (the total at each corner kept); a slower
+# clock cell must also keep the slew at its loads within clock_slew_limit.
+# The moves are timed with the test enables held; the same moves are timed
+# again with them free at the end of the step, and the last ones are
+# undone while the hold slack there falls below where it stood. The tree
+# is built on LVT; the cells that this step moves off it are listed with
+# the slacks after each move in skew_moves.rpt.
+set setup_goal 1.0
+set clock_slew_limit 45.0
+set faster_flavour {R L L SL}
+set skew_rounds 12
+
+proc flavour_master {master_name flavours} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master_name -> base tag]} { return "" }
+  if {![dict exists $flavours $tag]} { return "" }
+  set master [[ord::get_db] findMaster ${base}_ASAP7_75t_[dict get $flavours $tag]]
+  if {$master eq "NULL"} { return "" }
+  return $master
+}
+
+# Clock cells from a register up to the clock port, nearest the register first
+proc clock_chain {inst} {
+  set chain {}
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set in_net ""
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+      set in_net $net
+      break
+    }
+    if {$in_net eq ""} break
+    set driver [$in_net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    lappend chain $inst
+  }
+  return $chain
+}
+
+proc worst_clock_load_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} { set worst $slew }
+    }
+  }
+  return $worst
+}
+
+proc skew_state {} {
+  return [list [sta::worst_slack -max -scene SS] [sta::total_negative_slack -max -scene SS] \
+            [sta::worst_slack -min -scene FF] [sta::worst_slack -min -scene SS] \
+            [sta::total_negative_slack -min -scene FF] [sta::total_negative_slack -min -scene SS]]
+}
+
+# Whether the hold slack after a move keeps the rule: the worst at FF and
+# SS at the hold target or where it stood, and no new negative hold slack
+proc hold_kept {old new} {
+  lassign $old - - hold_ff hold_ss hold_tns_ff hold_tns_ss
+  lassign $new - - hold_ff2 hold_ss2 hold_tns_ff2 hold_tns_ss2
+  set target $::hold_target
+  return [expr {$hold_ff2 >= min($target, $hold_ff) - 0.01 && $hold_ss2 >= min($target, $hold_ss) - 0.01 &&
+                $hold_tns_ff2 >= $hold_tns_ff - 0.05 && $hold_tns_ss2 >= $hold_tns_ss - 0.05}]
+}
+
+# Whether the state after a move is better than the one before it
+proc skew_better {old new} {
+  lassign $old wns tns
+  lassign $new wns2 tns2
+  if {![hold_kept $old $new]} { return 0 }
+  if {$wns2 > $wns + 0.05} { return 1 }
+  if {$wns2 >= $wns - 0.01 && $tns2 > $tns + 0.05} { return 1 }
+  return 0
+}
+
+
+# Hold with the test enables free: the worst slack at FF and SS and the
+# scan inputs below the hold target
+proc free_hold_state {} {
+  set scan_inputs {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+                 -slack_max [expr {$::hold_target - 0.001}]] {
+    set pin [get_full_name [get_property $end endpoint]]
+    if {[string match */SI $pin]} { lappend scan_inputs $pin }
+  }
+  return [list [sta::worst_slack -min -scene FF] [sta::worst_slack -min -scene SS] [lsort -unique $scan_inputs]]
+}
+
+# Slew by threshold swaps
+# A pin over the slew limit gets the next faster flavour on its net's
+# driver, kept only if the number of pins over the limit falls while the
+# worst setup slack at SS stays and the worst hold slack at FF and SS
+# keeps the rule of the skew moves below. In rel8 the two pins left were
+# on one net of 57 um from an SDFHx1 flop, 1.4 ps over the limit.
+proc slew_violators {} {
+  set file [file join $::out slew_violators.tmp]
+  report_check_types -max_slew -violators > $file
+  set stream [open $file]
+  set pins {}
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $stream
+  file delete $file
+  return $pins
+}
+
+set skew_moves {}
+set free_hold_start [free_hold_state]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set state [skew_state]
+set slew_swaps 0
+set slew_pins [slew_violators]
+puts "slew: [llength $slew_pins] pins over the limit"
+set slew_tried {}
+foreach pin_name $slew_pins {
+  set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin_name]]]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {[lsearch -exact $slew_tried $inst] >= 0} continue
+  lappend slew_tried $inst
+  set old [$inst getMaster]
+  set new [flavour_master [$old getName] $faster_flavour]
+  if {$new eq ""} continue
+  set count [sta::max_slew_violation_count]
+  $inst swapMaster $new
+  set next [skew_state]
+  if {[sta::max_slew_violation_count] < $count && [lindex $next 0] >= [lindex $state 0] - 0.01 &&
+      [hold_kept $state $next]} {
+    set state $next
+    lappend skew_moves [list $inst $old]
+    incr slew_swaps
+    puts "slew: [$inst getName] from [$old getName] to [$new getName], [sta::max_slew_violation_count] pins left"
+  } else {
+    $inst swapMaster $old
+  }
+}
+
+puts [format "skew: start, setup %.1f ps (TNS %.1f ps), hold %.1f ps FF / %.1f ps SS" {*}$state]
+set stream [open $out/skew_moves.rpt w]
+puts $stream "Useful skew and setup times by threshold swaps (slacks at SS after each move, ps)"
+puts $stream [format "%-6s %-58s %-26s %-26s %8s %8s %8s" round cell from to setup TNS hold_FF]
+for {set round 1} {$round <= $skew_rounds} {incr round} {
+  set ends [find_timing_paths -path_delay max -scene SS -group_path_count 50 -endpoint_path_count 1 \
+              -slack_max [expr {$setup_goal - 0.001}]]
+  if {[llength $ends] == 0} break
+  set pairs {}
+  foreach end $ends {
+    set ends_of {}
+    foreach pin [list [get_property $end startpoint] [get_property $end endpoint]] {
+      if {[get_property $pin is_port]} {
+        lappend ends_of ""
+      } else {
+        lappend ends_of [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      }
+    }
+    lappend pairs $ends_of
+  }
+  set moved 0
+  foreach pair $pairs {
+    lassign $pair launch capture
+    set launch_chain {}
+    set capture_chain {}
+    set candidates {}
+    if {$capture ne ""} {
+      set capture_chain [clock_chain $capture]
+      lappend candidates [list $capture $::faster_flavour 0]
+    }
+    if {$launch ne ""} {
+      set launch_chain [clock_chain $launch]
+      lappend candidates [list $launch $::faster_flavour 0]
+    }
+    foreach cell $launch_chain {
+      if {[lsearch -exact $capture_chain $cell] >= 0} break
+      lappend candidates [list $cell $::faster_flavour 0]
+    }
+    foreach cell $capture_chain {
+      if {[lsearch -exact $launch_chain $cell] >= 0} break
+      lappend candidates [list $cell $::slower_flavour 1]
+    }
+    foreach candidate $candidates {
+      lassign $candidate inst flavours check_slew
+      set old [$inst getMaster]
+      set new [flavour_master [$old getName] $flavours]
+      if {$new eq ""} continue
+      $inst swapMaster $new
+      set next [skew_state]
+      if {[skew_better $state $next] && (!$check_slew || [worst_clock_load_slew $inst] <= $clock_slew_limit)} {
+        set state $next
+        lappend skew_moves [list $inst $old]
+        puts $stream [format "%-6d %-58s %-26s %-26s %8.1f %8.1f %8.1f" $round [$inst getName] \
+          [$old getName] [$new getName] {*}[lrange $state 0 2]]
+        incr moved
+        break
+      }
+      $inst swapMaster $old
+    }
+  }
+  puts [format "skew: round %d, %d moves, setup %.1f ps (TNS %.1f ps), hold %.1f ps FF / %.1f ps SS" $round $moved {*}$state]
+  if {$moved == 0} break
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+# The same moves with the test enables free: undo the last ones while the
+# hold slack falls below the target and below where it stood
+lassign $free_hold_start start_ff start_ss start_scan
+set undone 0
+while {[llength $skew_moves] > 0} {
+  lassign [free_hold_state] hold_ff hold_ss scan_inputs
+  set new_scan 0
+  foreach pin $scan_inputs {
+    if {[lsearch -exact $start_scan $pin] < 0} { incr new_scan }
+  }
+  if {$hold_ff >= min($hold_target, $start_ff) - 0.01 &&
+      $hold_ss >= min($hold_target, $start_ss) - 0.01 && $new_scan == 0} break
+  lassign [lindex $skew_moves end] inst old
+  puts $stream [format "undone with the test enables free (hold %.1f ps FF, %.1f ps SS, %d new scan inputs below target): %s back to %s" \
+    $hold_ff $hold_ss $new_scan [$inst getName] [$old getName]]
+  $inst swapMaster $old
+  set skew_moves [lrange $skew_moves 0 end-1]
+  incr undone
+}
+close $stream
+set skew_count [llength $skew_moves]
+puts "skew: $skew_count moves kept, $undone undone with the test enables free"
+step_done "useful skew"
+
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set hold_swaps 0
 set hold_unmended {}
@@ -218,6 +470,8 @@ foreach label {"setup slack (ps)" "setup TNS (ps)" "hold slack FF (ps)" "hold sl
 }
 puts $summary [format "%-28s %10d" "threshold swaps" $swapped]
 puts $summary [format "%-28s %10d" "of them for hold" $hold_swaps]
+puts $summary [format "%-28s %10d" "of them for slew" $slew_swaps]
+puts $summary [format "%-28s %10d" "useful skew and setup time" [expr {$skew_count - $slew_swaps}]]
 puts $summary [format "%-28s %10d" "hold endpoints left" [llength $hold_unmended]]
 close $summary
 step_done "reports"
