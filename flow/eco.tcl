@@ -260,7 +260,6 @@ set skew_moves {}
 set free_hold_start [free_hold_state]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set state [skew_state]
-set slew_swaps 0
 set slew_pins [slew_violators]
 puts "slew: [llength $slew_pins] pins over the limit"
 set slew_tried {}
@@ -280,8 +279,7 @@ foreach pin_name $slew_pins {
   if {[sta::max_slew_violation_count] < $count && [lindex $next 0] >= [lindex $state 0] - 0.01 &&
       [hold_kept $state $next]} {
     set state $next
-    lappend skew_moves [list $inst $old]
-    incr slew_swaps
+    lappend skew_moves [list $inst $old slew]
     puts "slew: [$inst getName] from [$old getName] to [$new getName], [sta::max_slew_violation_count] pins left"
   } else {
     $inst swapMaster $old
@@ -339,7 +337,7 @@ for {set round 1} {$round <= $skew_rounds} {incr round} {
       set next [skew_state]
       if {[skew_better $state $next] && (!$check_slew || [worst_clock_load_slew $inst] <= $clock_slew_limit)} {
         set state $next
-        lappend skew_moves [list $inst $old]
+        lappend skew_moves [list $inst $old skew]
         puts $stream [format "%-6d %-58s %-26s %-26s %8.1f %8.1f %8.1f" $round [$inst getName] \
           [$old getName] [$new getName] {*}[lrange $state 0 2]]
         incr moved
@@ -350,6 +348,155 @@ for {set round 1} {$round <= $skew_rounds} {incr round} {
   }
   puts [format "skew: round %d, %d moves, setup %.1f ps (TNS %.1f ps), hold %.1f ps FF / %.1f ps SS" $round $moved {*}$state]
   if {$moved == 0} break
+}
+
+# cfg_clk against clk, and the SRAM taps, by threshold swaps
+# The tree stage balances cfg_clk's mean insertion at SS against clk's
+# with a chain of delay buffers at cfg_clk's root, and chooses each SRAM's
+# tap, on estimated wires; on the routed wires clk ran later (rel8:
+# cfg_clk's mean 19.3 ps before clk's, target 10 ps; four SRAM leads at
+# FF outside 30 to 60 ps). The chain's stages take the slower flavour
+# (about 7.5 ps each at SS on trial9's database), or the faster where
+# cfg_clk runs late, one at a time while the gap narrows; each SRAM's own
+# tap buffer takes the faster flavour where its lead is short of the
+# window and the slower where it is past it, once, kept only if the lead
+# comes nearer the window. Both keep the hold rule of the skew moves and
+# the worst setup slack at SS at the setup goal or where it stood. The
+# means count from each clock's port pin, so that cfg_clk's source
+# latency (the divider outside the block) stays out, as in the figures.
+set balance_target 2.0
+set tap_lead_window {30.0 60.0}
+
+# Clock arrival at a pin by corner in ps, midway between early and late
+proc clock_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> corner]} continue
+      dict lappend times $corner [$path arrival]
+    }
+    $paths finish
+  }
+  set found {}
+  dict for {corner values} $times {
+    dict set found $corner [expr {1e12 * ([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
+  }
+  return $found
+}
+
+proc mean_arrival {pins corner} {
+  set values {}
+  foreach pin $pins {
+    set arrival [clock_arrival $pin]
+    if {[dict exists $arrival $corner]} { lappend values [dict get $arrival $corner] }
+  }
+  if {![llength $values]} {
+    error "no propagated clock arrival at [llength $pins] pins at $corner"
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Flop clock pins of one clock, clock gates and SRAMs aside
+proc register_clock_pins {clock} {
+  set found {}
+  foreach cell [all_registers -clock $clock -edge_triggered] {
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master] || [string match fakeram* $master]} continue
+    lappend found {*}[get_pins -of_objects $cell -filter "is_clock == 1"]
+  }
+  return $found
+}
+
+# Mean insertion at SS from the clock's port pin
+proc tree_mean {pins clock} {
+  set port [dict get [clock_arrival [sta::find_pin $clock]] SS]
+  return [expr {[mean_arrival $pins SS] - $port}]
+}
+
+# An SRAM's lead at FF: the mean arrival of the registers that drive its
+# inputs less the arrival at its clock pin
+proc sram_sources {inst} {
+  set cell [get_cells [$inst getName]]
+  set inputs [get_pins -of_objects $cell -filter "direction == input && is_clock == 0"]
+  set sources {}
+  foreach start [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+    lappend sources {*}[get_pins -of_objects $start -filter "is_clock == 1"]
+  }
+  return $sources
+}
+proc sram_lead {inst sources} {
+  return [expr {[mean_arrival $sources FF] - [dict get [clock_arrival [get_pins [$inst getName]/clk]] FF]}]
+}
+proc window_distance {lead} {
+  lassign $::tap_lead_window low high
+  return [expr {$lead < $low ? $low - $lead : ($lead > $high ? $lead - $high : 0.0)}]
+}
+
+proc balance_kept {old new} {
+  return [expr {[lindex $new 0] >= min($::setup_goal, [lindex $old 0]) - 0.01 && [hold_kept $old $new]}]
+}
+
+set clk_mean [tree_mean [register_clock_pins clk] clk]
+set cfg_pins [register_clock_pins cfg_clk]
+set cfg_gap_before [expr {[tree_mean $cfg_pins cfg_clk] - $clk_mean}]
+set cfg_gap $cfg_gap_before
+puts [format "cfg_clk: %.1f ps against clk at SS" $cfg_gap]
+set chain {}
+foreach inst [$block getInsts] {
+  if {[string match cfg_clk_delay_* [$inst getName]]} { lappend chain $inst }
+}
+foreach inst $chain {
+  if {abs($cfg_gap) <= $balance_target} break
+  set old [$inst getMaster]
+  set new [flavour_master [$old getName] [expr {$cfg_gap < 0 ? $slower_flavour : $faster_flavour}]]
+  if {$new eq ""} continue
+  $inst swapMaster $new
+  set next [skew_state]
+  set gap [expr {[tree_mean $cfg_pins cfg_clk] - $clk_mean}]
+  if {abs($gap) < abs($cfg_gap) && [balance_kept $state $next]} {
+    set state $next
+    set cfg_gap $gap
+    lappend skew_moves [list $inst $old cfg_clk]
+    puts $stream [format "%-6s %-58s %-26s %-26s %8.1f %8.1f %8.1f  cfg_clk %+.1f ps" cfg_clk [$inst getName] \
+      [$old getName] [$new getName] {*}[lrange $state 0 2] $gap]
+  } else {
+    $inst swapMaster $old
+  }
+}
+puts [format "cfg_clk: %.1f ps against clk at SS after the chain's swaps" $cfg_gap]
+
+set tap_leads_before {}
+set tap_leads {}
+dict for {role sram} [srams_by_role] {
+  set sources [sram_sources $sram]
+  set lead [sram_lead $sram $sources]
+  dict set tap_leads_before $role $lead
+  dict set tap_leads $role $lead
+  if {[window_distance $lead] == 0.0} continue
+  set tap [[[$sram findITerm clk] getNet] getFirstOutput]
+  if {$tap eq "NULL"} continue
+  set tap [$tap getInst]
+  set old [$tap getMaster]
+  set new [flavour_master [$old getName] [expr {$lead < [lindex $tap_lead_window 0] ? $faster_flavour : $slower_flavour}]]
+  if {$new eq ""} continue
+  $tap swapMaster $new
+  set next [skew_state]
+  set moved_lead [sram_lead $sram $sources]
+  if {[window_distance $moved_lead] < [window_distance $lead] && [balance_kept $state $next]} {
+    set state $next
+    dict set tap_leads $role $moved_lead
+    lappend skew_moves [list $tap $old tap]
+    puts $stream [format "%-6s %-58s %-26s %-26s %8.1f %8.1f %8.1f  %s lead %.1f ps at FF" tap [$tap getName] \
+      [$old getName] [$new getName] {*}[lrange $state 0 2] $role $moved_lead]
+  } else {
+    $tap swapMaster $old
+  }
+}
+dict for {role lead} $tap_leads {
+  puts [format "SRAM %s: lead %.1f ps at FF (before the swaps %.1f ps)" $role $lead [dict get $tap_leads_before $role]]
 }
 unset_case_analysis [get_ports {scan_en test_mode}]
 # The same moves with the test enables free: undo the last ones while the
@@ -364,7 +511,7 @@ while {[llength $skew_moves] > 0} {
   }
   if {$hold_ff >= min($hold_target, $start_ff) - 0.01 &&
       $hold_ss >= min($hold_target, $start_ss) - 0.01 && $new_scan == 0} break
-  lassign [lindex $skew_moves end] inst old
+  lassign [lindex $skew_moves end] inst old kind
   puts $stream [format "undone with the test enables free (hold %.1f ps FF, %.1f ps SS, %d new scan inputs below target): %s back to %s" \
     $hold_ff $hold_ss $new_scan [$inst getName] [$old getName]]
   $inst swapMaster $old
@@ -372,11 +519,21 @@ while {[llength $skew_moves] > 0} {
   incr undone
 }
 close $stream
-set skew_count [llength $skew_moves]
-puts "skew: $skew_count moves kept, $undone undone with the test enables free"
+set move_counts [dict create slew 0 skew 0 cfg_clk 0 tap 0]
+foreach move $skew_moves {
+  dict incr move_counts [lindex $move 2]
+}
+puts "skew: [llength $skew_moves] moves kept ($move_counts), $undone undone with the test enables free"
 step_done "useful skew"
 
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+# The balance figures after any undone move (the path iterators read
+# arrivals only once the timing is brought up to date)
+sta::worst_slack -max -scene SS
+set cfg_gap [expr {[tree_mean $cfg_pins cfg_clk] - [tree_mean [register_clock_pins clk] clk]}]
+dict for {role sram} [srams_by_role] {
+  dict set tap_leads $role [sram_lead $sram [sram_sources $sram]]
+}
 set hold_swaps 0
 set hold_unmended {}
 set hold_ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max [expr {$hold_target - 0.001}]]
@@ -470,8 +627,15 @@ foreach label {"setup slack (ps)" "setup TNS (ps)" "hold slack FF (ps)" "hold sl
 }
 puts $summary [format "%-28s %10d" "threshold swaps" $swapped]
 puts $summary [format "%-28s %10d" "of them for hold" $hold_swaps]
-puts $summary [format "%-28s %10d" "of them for slew" $slew_swaps]
-puts $summary [format "%-28s %10d" "useful skew and setup time" [expr {$skew_count - $slew_swaps}]]
+puts $summary [format "%-28s %10d" "of them for slew" [dict get $move_counts slew]]
+puts $summary [format "%-28s %10d" "useful skew and setup time" [dict get $move_counts skew]]
+puts $summary [format "%-28s %10d" "cfg_clk delay chain" [dict get $move_counts cfg_clk]]
+puts $summary [format "%-28s %10d" "SRAM taps" [dict get $move_counts tap]]
+puts $summary [format "%-28s %10.1f %10.1f" "cfg_clk - clk, SS (ps) *" $cfg_gap_before $cfg_gap]
+dict for {role lead} $tap_leads {
+  puts $summary [format "%-28s %10.1f %10.1f" "SRAM $role lead, FF (ps) *" [dict get $tap_leads_before $role] $lead]
+}
 puts $summary [format "%-28s %10d" "hold endpoints left" [llength $hold_unmended]]
+puts $summary "* before and after the balance step, tree only (from each clock's port pin)"
 close $summary
 step_done "reports"
