@@ -262,6 +262,26 @@ failed 14 DRC markers of one rule (first-pass.rst).
      - 11,596.6
      - 84,435
      - closure.rst
+   * - trial9
+     - the ECO of 4e48a98 (its skew and slew swaps; the commit changed only comments after the trial), the ECO, its apply session and the final stage on rel8's routed database, eight threads, then signoff run --only slack,clocks,electrical
+     - GDS, the sign-off checks named
+     - +2.0
+     - 0
+     - +2.1 (FF)
+     - 0
+     -
+     -
+     - closure.rst
+   * - trial9b
+     - 3a0dc24 (the ECO's balance step for cfg_clk and the SRAM taps), as trial9 at four threads, then the design-figures and stage-paths scripts
+     - GDS, the sign-off checks named, two own checks
+     - +2.0
+     - 0
+     - +2.1 (FF)
+     - 0
+     -
+     -
+     - closure.rst
 
 Cells after placement count every placed standard cell but taps, including
 the port and repair buffers and the scan flops.
