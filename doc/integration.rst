@@ -70,8 +70,8 @@ overlap. The top's M8 straps stop at the outline. With the block at an
 origin x0, the top's VSS straps must have their left edges at
 x0 + 3.52 + 10.8 k um.
 
-The specification allows 3% static IR drop per rail. The sign-off run of
-rel8 measured 2.23% (15.6 mV) on VDD inside the block, fed at all of its
+The specification allows 3% static IR drop per rail. The sign-off runs of
+rel8 and rel9 measured 2.23% (15.6 mV) on VDD inside the block, fed at all of its
 M9 pins with the workload's 79.0 mW. That leaves 0.77% (5.4 mV at the
 typical corner's 0.7 V) for the top's grid and bumps up to the block's
 pins. Release 1.0's run, rel3, measured 1.79%, rel5 2.12% and rel7
@@ -181,7 +181,7 @@ Test
 Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``, with
 ``scan_en`` and ``test_mode``. Chain 7 holds the 148 ``cfg_clk`` flops,
 and chains 0 to 6 hold the ``clk`` flops, 1,607 or 1,608 each (runs
-rel4, rel5, rel7 and rel8; 1,545 or 1,546 in release 1.0's run rel3, before the
+rel4, rel5, rel7, rel8 and rel9; 1,545 or 1,546 in release 1.0's run rel3, before the
 combiner's register stage). A tester must shift at least 1,608
 cycles to load a pattern. The scan flops have only an inverting output,
 so each chain inverts the data an odd or even number of times as its
@@ -237,12 +237,14 @@ view takes the slow clock-to-output and hides hold misses at the top.
        port budget's reference register named
 
 The LEF and the two Liberty models are also committed under ``views/``.
-They come from run rel8: its final database (commit fa149f6, a clean
-checkout resumed at the route stage) and the sign-off command's
-extraction of it. Release 1.0 carried rel3's, and rel5's and rel7's came
-between. rel8 did not pass sign-off (setup -11.4 ps at SS inside the
-block; hold met at every corner), so the models show ports as that
-layout times them, and they will change with the next routed run. ``make update-views`` copies a new build into
+They come from run rel9: its final database (commit 4e48a98, a clean
+checkout, uninterrupted) and the sign-off command's extraction of it.
+Release 1.0 carried rel3's, and rel5's, rel7's and rel8's came between.
+In rel9 setup and hold passed at every corner in both modes (+2.0 ps
+setup at SS, +2.1 ps hold at FF); the block is still not signed off, as
+the README states. The ECO of commit 3a0dc24 moves cfg_clk's tree and
+three SRAM taps by threshold swaps, so the next routed run will change
+the models of the AXI ports. ``make update-views`` copies a new build into
 ``views/``.
 
 ``make check-views`` reads the views back. The pin and order checks read
@@ -361,6 +363,10 @@ run as follows, in ps of setup slack with the outside arrival taken out
      - 0 of 658
    * - rel8, as the line above (largest difference read from the check's
        summary line; the ranges were not extracted)
+     - largest +6.8
+     -
+     - 0 of 658
+   * - rel9, as the line above (read the same way)
      - largest +6.8
      -
      - 0 of 658

@@ -16,30 +16,42 @@ with its views. Since then the combiner registers the separated word's sum
 in a stage of its own, the clock gates' copies are split at the SRAMs, the
 clock nets are routed from M5 up, and the route stage repairs hold with a
 margin, moves the launch registers of failing setup paths one leaf buffer
-earlier (at most eight a clock net), repairs slew again after its setup
-repair, splits slow high-fanout nets, and gives scan inputs a hold margin
-of their own; the ECO reads the constraints again on its extracted
-parasitics. The figures below come from run rel8 (commit fa149f6),
-`make signoff` from a clean checkout with build/ linked to an empty cache
-folder; the run began on commit 3d6a690 and went on from the route stage
-after fa149f6, which changed the route stage alone (runs/closure.rst,
-Run rel8). It routed the block with no DRC or router marker, clean LVS
-and extraction, hold met at every corner in both modes, clock slew and
-port skew within their limits, and 25 of the sign-off command's checks
-passed. The own checks for fan-out, gain latency, four-state gates and
-scan shift through every chain passed, with each damaged input caught.
+earlier, repairs slew again after its setup repair, splits slow
+high-fanout nets, and gives scan inputs a hold margin of their own. The
+ECO reads the constraints again on its extracted parasitics and, by
+threshold swaps alone (no new routing), repairs setup, moves clock
+arrivals for useful skew in the routed tree, shortens capturing flops'
+setup times, speeds up the drivers of slew-failing nets and repairs hold.
 
-The block is **not signed off**. Open, each in `signoff/pending` with its
-figure and cause: setup at SS (-11.4 ps on 5 endpoints, the lane operand
-stage and the combiner's chain sum, which puts requirement 10 at 101.3%
-in the lane operand stage), 2 data pins over the slew limit on one long
-5-pin net, the clk tree's spread (121.5 ps against 60 ps), cfg_clk's
-offset from clk (19.3 ps against 10 ps) and four SRAM taps at FF with
-251 hold buffers on SRAM inputs.
+The figures below come from run rel9 (commit 4e48a98), `make signoff`
+from a clean checkout with build/ linked to an empty cache folder and an
+empty HOME, uninterrupted (runs/closure.rst, Run rel9). It routed the
+block with no DRC or router marker, clean LVS and extraction, setup met
+at every corner (+2.0 ps at SS), hold met at every corner in both modes
+(+2.1 ps at FF), no slew or capacitance miss, clock slew and port skew
+within their limits, and requirement 10 met in every stage. 27 of the
+sign-off command's checks passed; the one that failed, `rebuilt`,
+compared rel9's views with rel8's committed ones, and passed 3 of 3 once
+rel9's views were committed (`signoff run --only rebuilt` on rel9's
+build). The own checks for stage paths, fan-out, gain latency, four-state
+gates and scan shift through every chain passed, with each damaged input
+caught.
+
+The block is **not signed off**: rel9's own verdict was SIGNOFF FAIL on
+`rebuilt`, and the own design-figures check fails. Open, in
+`signoff/pending` with its figures and in runs/closure.rst with the
+attempts made: the clk tree's spread (111.9 ps against 60 ps), cfg_clk's
+tree 24.4 ps before clk's (target 10 ps), three SRAM taps at FF outside
+30 to 60 ps (ref_b0_lo 28.5, mat_b0 73.2, mat_b1 74.8 ps) and 251 hold
+buffers on SRAM inputs. Commit 3a0dc24, after rel9, adds an ECO step
+that balances cfg_clk's delay chain and the SRAM taps by threshold
+swaps; on rel8's routed database (trial9b, equal to rel9's) it brought
+cfg_clk to -2.3 ps and ref_b0_lo to 34.0 ps, and mat_b0 and mat_b1 to
+65.8 and 69.2 ps, but no full run has included it yet.
 
 ![routed layout](runs/route_layout.png)
 
-The routed block of run rel8: the eight SRAMs with their pin faces and the
+The routed block of run rel9: the eight SRAMs with their pin faces and the
 signal wiring density over the standard cells (`make route-picture`).
 
 ## Documents
@@ -54,119 +66,121 @@ signal wiring density over the standard cells (`make route-picture`).
 - `doc/integration.rst`: what the chip team needs to place and time a copy,
   and the timing views.
 - `runs/`: the run table, the records of runs that decided something and
-  the release record; `runs/signoff.csv` holds the figures of run rel8's
+  the release record; `runs/signoff.csv` holds the figures of run rel9's
   sign-off.
 
 ## Targets and results
 
-Every figure comes from run rel8 (commit fa149f6, `make signoff` from a
-clean checkout, resumed at the route stage as stated above) unless the
-row says otherwise. Timing is at SS with OCV
+Every figure comes from run rel9 (commit 4e48a98, `make signoff` from a
+clean checkout) unless the row says otherwise. Timing is at SS with OCV
 and uncertainty unless stated.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Lanes | 2 to 4, nearest to 50,000 cells | 2 | lanes.rst | closed |
-| Update length | 512/L + 48 = 304 cycles | 304 | rel8 bench | closed |
-| Separation | 16/L = 8 cycles per sample | 8 | rel8 bench | closed |
-| Gain step (requirement 6) | R within 11 cycles of the last partial sum | 10 cycles in all 768 steps of the workload, RTL and final netlist (`make gain-latency`) | rel8 | closed |
-| Testbench | every run passes, under 40 s | 12 of 12 runs on the RTL, and on the synthesized and final netlists | rel8 | closed |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | rel8 | closed, survivors in runs/mutants.rst |
-| Coverage | 90% of lines and branches | 99.72% and 99.0%, no exclusion | rel8 | closed |
-| Placed setup slack | no worse than -44 ps | +13.9 ps | rel8 | closed |
-| Routed setup slack | 0 or better at SS | -11.4 ps (5 endpoints, -26.5 ps in all: the lane operand stage and the combiner's chain sum) | rel8 | **open** |
-| Hold slack | 0 or better at every corner | +2.1 ps at FF, +11.3 ps at TT, +21.3 ps at SS, both modes | rel8 | closed |
-| Pipeline stages (requirement 10) | 60% to 100% of the period | lane operand 101.3%; the other eight 95.2% to 99.2% | rel8 | **open** |
-| Near-critical fan-out (requirement 11) | none over 16 sinks | none (2,004 registers under 50 ps, at most 14 sinks) | rel8 | closed |
-| Clock slew | 60 ps at TT on every clock pin | 35.4 ps | rel8 | closed |
-| Port skew | 44.4 ps at SS | 31.2 ps | rel8 | closed |
-| Clock trees | spread 60 ps at SS, cfg_clk within 10 ps of clk | spread 121.5 ps; cfg_clk 19.3 ps early (rel5: 86.3 ps and 7.3 ps on the same tree database) | rel8 | **open** |
-| SRAM hold (DR-13) | lead 30 to 60 ps at FF, no hold buffers | four of eight within; ref_b0_lo 28.5, fb_b1 28.2, mat_b0 70.4, mat_b1 73.2 ps; 251 hold buffers | rel8 | **open** |
-| Slew and capacitance | Liberty's limits | 2 pins over the slew limit at SS (0.321 ns against 0.32 ns), both on one 5-pin net over 57 um; capacitance met | rel8 | **open** |
-| Hold buffers | no target; reported | 5,088 (rel5 7,397), 1,581 of them on scan inputs | rel8 | reported |
-| SLVT share | at most 32% of cells | 7.6% | rel8 | closed |
-| Cells | about 50,000 (planned size, ceiling 100,000) | 72,960 synthesized, 84,435 in the final database | rel8 | over the estimate |
-| Outline | 244.080 x 152.550 um | 244.080 x 152.550 um | rel8 | closed, frozen |
-| Routing, LVS, parasitics | no overflow, no open, clean | 0 overflow, 0 router markers, LVS and extraction clean | rel8 | closed |
-| DRC | nothing beyond a stock block | 0 | rel8 | closed |
-| RTL comparison | every register proved | passes | rel8 | closed |
-| IR drop | 3% per rail | 2.23% (VDD), 1.54% (VSS) | rel8 | closed |
-| Power | workload at TT | 79.0 mW | rel8 | reported |
-| Hand-off views | read back by their own checks | abstract, SS and FF models: pins, SS model against flat timing, pin order; each check catches its damaged copy | rel8 | closed |
-| Views rebuilt | committed views equal a new build | 3 of 3 in `signoff run --only rebuilt` on rel8's build with its views committed; rel8's own run compared rel7's views, committed then | rel8 | closed |
+| Update length | 512/L + 48 = 304 cycles | 304 | rel9 bench | closed |
+| Separation | 16/L = 8 cycles per sample | 8 | rel9 bench | closed |
+| Gain step (requirement 6) | R within 11 cycles of the last partial sum | 10 cycles in all 768 steps of the workload, RTL and final netlist (`make gain-latency`) | rel9 | closed |
+| Testbench | every run passes, under 40 s | 12 of 12 runs on the RTL, and on the synthesized and final netlists | rel9 | closed |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | rel9 | closed, survivors in runs/mutants.rst |
+| Coverage | 90% of lines and branches | 99.72% and 99.0%, no exclusion | rel9 | closed |
+| Placed setup slack | no worse than -44 ps | +13.9 ps | rel9 | closed |
+| Routed setup slack | 0 or better at SS | +2.0 ps at SS (+104.7 ps at TT, +152.0 ps at FF); rel8 -11.4 ps before the ECO's skew moves | rel9 | closed |
+| Hold slack | 0 or better at every corner | +2.1 ps at FF, +11.3 ps at TT, +21.3 ps at SS, both modes | rel9 | closed |
+| Pipeline stages (requirement 10) | 60% to 100% of the period | all nine between 95.5% and 99.8% (lane operand) | rel9 | closed |
+| Near-critical fan-out (requirement 11) | none over 16 sinks | none (1,393 registers under 50 ps, at most 14 sinks) | rel9 | closed |
+| Clock slew | 60 ps at TT on every clock pin | 33.4 ps | rel9 | closed |
+| Port skew | 44.4 ps at SS | 31.7 ps | rel9 | closed |
+| Clock trees | spread 60 ps at SS, cfg_clk within 10 ps of clk | spread 111.9 ps; cfg_clk's tree 24.4 ps early (rel5: 86.3 ps and 7.3 ps on the same tree database; trial9b with commit 3a0dc24's ECO: cfg_clk -2.3 ps) | rel9 | **open** |
+| SRAM hold (DR-13) | lead 30 to 60 ps at FF, no hold buffers | five of eight within; ref_b0_lo 28.5, mat_b0 73.2, mat_b1 74.8 ps; 251 hold buffers (trial9b: six within, mat_b0 65.8 and mat_b1 69.2 ps) | rel9 | **open** |
+| Slew and capacitance | Liberty's limits | met (rel8's 2 pins on one 5-pin net closed by its driver on SLVT) | rel9 | closed |
+| Hold buffers | no target; reported | 5,088 (rel5 7,397), 1,581 of them on scan inputs | rel9 | reported |
+| SLVT share | at most 32% of cells | 7.6% | rel9 | closed |
+| Cells | about 50,000 (planned size, ceiling 100,000) | 72,960 synthesized, 84,435 in the final database | rel9 | over the estimate |
+| Outline | 244.080 x 152.550 um | 244.080 x 152.550 um | rel9 | closed, frozen |
+| Routing, LVS, parasitics | no overflow, no open, clean | 0 overflow, 0 router markers, LVS and extraction clean | rel9 | closed |
+| DRC | nothing beyond a stock block | 0 | rel9 | closed |
+| RTL comparison | every register proved | passes | rel9 | closed |
+| IR drop | 3% per rail | 2.23% (VDD), 1.54% (VSS) | rel9 | closed |
+| Power | workload at TT | 79.0 mW | rel9 | reported |
+| Hand-off views | read back by their own checks | abstract, SS and FF models: pins, SS model against flat timing, pin order; each check catches its damaged copy | rel9 | closed |
+| Views rebuilt | committed views equal a new build | 3 of 3 in `signoff run --only rebuilt` on rel9's build with its views committed; rel9's own run compared rel8's views, committed then, and failed | rel9 | closed for rel9's build |
 
 ### Requirements 6, 10 and 11
 
 Requirement 6 (gain step within 11 cycles) and the schedule are measured
 by `make gain-latency` during the bench's workload, requirement 10 by
 the stage-paths script on the routed database with extracted parasitics
-at SS, and requirement 11 by the fan-out script (run rel8).
+at SS, and requirement 11 by the fan-out script (run rel9).
 
 | Figure | RTL | Final netlist |
 |---|---|---|
 | Gain step latency, worst of 768 steps | 10 cycles | 10 cycles |
 | Update cycles | 304 | 304 |
 | Separation cycles per sample | 8 | 8 |
-| Each lane's accumulate closes in one cycle | | yes, 2 lanes (slack 24.1 ps in rel8) |
+| Each lane's accumulate closes in one cycle | | yes, 2 lanes (slack 25.2 ps in rel9) |
 
 | Stage (requirement 10) | Worst path, % of the period | Slack (ps) |
 |---|---|---|
-| lane renormalize | 95.2 | 43.1 |
-| lane operand | **101.3** | -11.4 |
+| lane renormalize | 96.4 | 32.0 |
+| lane operand | 99.8 | 2.0 |
 | lane multiply | 99.2 | 7.1 |
-| lane accumulate | 97.3 | 24.1 |
-| lane scale | 98.8 | 10.5 |
-| lane subtract | 99.0 | 9.3 |
+| lane accumulate | 97.2 | 25.2 |
+| lane scale | 98.5 | 13.4 |
+| lane subtract | 97.9 | 19.0 |
 | gain exponent | 96.8 | 28.0 |
-| gain divisor | 96.1 | 34.3 |
+| gain divisor | 96.4 | 32.0 |
 | gain division (cycles 3 to 10) | 95.5 | 39.6 |
 
-Requirement 11: 2,004 of 11,400 registers lie on a path with less than
+Requirement 11: 1,393 of 11,400 registers lie on a path with less than
 50 ps of setup slack, and none of them drives more than 16 sinks (at most
 14).
 
 ## Status
 
-Closed: hold at every corner in both modes (rel8, with 5,088 hold
-buffers, down from 7,397 in rel5); the specification, the interface
-document with the south pin table and the register details the bench
-checks, and the review table;
-the reference model; the RTL at full size with LANES = 2, frozen at commit
-083cbe9 except the synthesis naming change and the combiner's register
-stage (commit f6cb7a3, from rel3's setup report); the testbench; the
+Closed: setup at every corner (rel9, +2.0 ps at SS) and requirement 10
+in every stage; hold at every corner in both modes (rel8 and rel9, with
+5,088 hold buffers, down from 7,397 in rel5); slew and capacitance; the
+specification, the interface document with the south pin table and the
+register details the bench checks, and the review table; the reference
+model; the RTL at full size with LANES = 2, frozen at commit 083cbe9
+except the synthesis naming change and the combiner's register stage
+(commit f6cb7a3, from rel3's setup report); the testbench; the
 constraints; the flow to GDS with the ECO stage; routing, DRC, LVS and IR;
 clock slew and port skew; the project's own scripts, each with its
 damaged inputs; the views, their read-back checks and the rebuilt
-comparison.
+comparison on rel9's build.
 
-Open, each in `signoff/pending` with its figure and cause, and in
+Open, in `signoff/pending` (the design-figures row) and in
 runs/closure.rst with the attempts made:
 
-- Setup at SS, -11.4 ps on 5 endpoints: the lane operand stage
-  (requirement 10 at 101.3%), a lane's weight select and the weight
-  operand's rounding in one cycle behind the sequencer's index copy, and
-  the combiner's chain sum from `pair_index` (-8.3 ps at the ECO). Both
-  launch from late leaves that the route stage's useful skew moved one
-  leaf buffer earlier; the index copies lack the input slack for a
-  second move.
-- The clk tree spreads 121.5 ps at SS against 60 ps and cfg_clk lies
-  19.3 ps before clk. The tree database is rel5's (86.3 ps there); the
-  gain unit's gated branches arrive about 46 ps later on the routed clock
-  wires of rel7 and rel8, for a cause not yet found.
-- Four SRAM taps lie outside 30 to 60 ps of lead at FF, and 251 hold
-  buffers sit on SRAM inputs.
-- 2 data pins over the slew limit (0.321 ns at SS), both on one 5-pin
-  net over 57 um from lane 0's `own_u[164]` flop, which the global
-  route's repair read inside its 15% margin.
+- The clk tree spreads 111.9 ps at SS against 60 ps. The tree database
+  is rel5's (86.3 ps there); the gain unit's gated branches arrive about
+  46 ps later on the routed clock wires of rel7, rel8 and rel9, for a
+  cause not yet found.
+- cfg_clk's tree lies 24.4 ps before clk's at SS (target 10 ps). Commit
+  3a0dc24's ECO step put three stages of cfg_clk's delay chain on RVT in
+  trial9b (-2.3 ps); no full run has included it yet.
+- Three SRAM taps lie outside 30 to 60 ps of lead at FF (ref_b0_lo 28.5,
+  mat_b0 73.2, mat_b1 74.8 ps), and 251 hold buffers sit on SRAM inputs.
+  The same ECO step brought ref_b0_lo into the window and the matrix
+  banks to 65.8 and 69.2 ps in trial9b; a threshold swap cannot move
+  them further or remove the hold buffers.
+- A whole `make signoff` with SIGNOFF PASS: rel9's own run failed
+  `rebuilt` against the views committed before it. The views are now
+  rel9's; a run of a commit whose flow builds them again is still to
+  come, and with the ECO step of 3a0dc24 the views will change once more.
+- The setup margin is thin: the lane operand stage keeps 2.0 ps at SS
+  behind a chain of about 20 gates; an RTL change there (the weight
+  operand rounded before the select, or the index decoded a cycle
+  earlier) stays the way to a wider one.
 
 The ECO's delay cells stay off by default: in rel3 the incremental
-detailed route after them stalled at 1,055 markers. rel8's own make
-signoff failed `rebuilt` on rel7's committed views; it passes with
-rel8's views committed. Mutant 24 survives and is not equivalent
-(runs/mutants.rst). The keep-P rule's weakness after all-zero stretches
-stands as stated in the specification. The engine's, scan and gate-level
-simulations use a model of the kit's clock gate cell written from its
-Liberty function.
+detailed route after them stalled at 1,055 markers. Mutant 24 survives
+and is not equivalent (runs/mutants.rst). The keep-P rule's weakness
+after all-zero stretches stands as stated in the specification. The
+engine's, scan and gate-level simulations use a model of the kit's clock
+gate cell written from its Liberty function.
 
 The block is not signed off.
 
@@ -177,20 +191,19 @@ Verilog, KLayout and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`,
 as installed on the project's machines, and the machine's `signoff`
 command, which is the project's sign-off and is needed for the tests.
 Python 3 with pytest runs the reference model's tests. Times are those of
-run rel8 at eight threads on this machine (rel7 where rel8 reused a
-stage), and of the last CI run.
+run rel9 at eight threads on this machine, and of the last CI run.
 
 | Command | What it does | Time |
 |---|---|---|
 | `make ci` | the test command, in three parts side by side on their own cores (logs in build/ci): model tests, unit tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement at CI effort with its checks, `signoff run --early` on the placed database, and the floorplan check with its damaged copies | 9.4 minutes (CI at commit c3b4ec3); 10.6 minutes on seven cores in a rehearsal of `.ci/run` at commit 815508c |
 | `make synth`, `floorplan`, `pdn`, `scan` | synthesis, floorplan with the frozen outline and pins, power grid, scan flops | 1, under 1, 1 and under 1 minutes |
-| `make place` | placement with setup repair | 6 minutes |
+| `make place` | placement with setup repair | 8 minutes |
 | `make stitch` | scan chains stitched on the placed database | under 1 minute |
-| `make cts` | clock gates copied and placed, clock trees, SRAM taps, scan links reordered with both chain ends at the mean clock arrival, repair (hold on scan inputs with a margin of their own) | 12 minutes |
+| `make cts` | clock gates copied and placed, clock trees, SRAM taps, scan links reordered with both chain ends at the mean clock arrival, repair (hold on scan inputs with a margin of their own) | 14 minutes |
 | `make route` | global route, repair on its parasitics (setup, useful skew on the launch side, slew, a split of slow high-fanout nets, hold in two passes), detailed route | 51 minutes |
-| `make eco` | extraction, the constraints read again on its parasitics, and threshold swaps for setup and hold; with `ECO_DELAY_CELLS=1` also delay cells at the hold endpoints left, with incremental global and detailed routing | 5 minutes (threshold swaps alone) |
+| `make eco` | extraction, the constraints read again on its parasitics, and threshold swaps alone: setup on the data paths, slew at the drivers, useful skew in the routed clock tree and setup time at the capturing flops (`skew_moves.rpt`), cfg_clk's delay chain and the SRAM taps (since 3a0dc24), then hold; with `ECO_DELAY_CELLS=1` also delay cells at the hold endpoints left, with incremental global and detailed routing | 15 minutes in rel9 (about 20 with the balance step, trial9b at four threads) |
 | `make final` | fillers, the final database, DEF, netlist and GDS | 1 minute |
-| `make signoff` | all of the above, then the sign-off command's extraction alone (4 minutes), the views with their read-back checks (13 minutes), `signoff run` with `--record` (27 minutes), and the own checks with their damaged inputs (stage paths, fan-out, design figures, four-state gate simulation, gain latency, scan shift; 22 minutes) | about 2 hours 35 minutes (rel8, its two parts together) |
+| `make signoff` | all of the above, then the sign-off command's extraction alone (5 minutes), the views with their read-back checks (about 10 minutes), `signoff run` with `--record` (30 minutes), and the own checks with their damaged inputs (stage paths, fan-out, design figures, four-state gate simulation, gain latency, scan shift; 24 minutes) | 2 hours 42 minutes (rel9) |
 | `make own-checks`, `own-checks-fault` | the own checks on the final database, and their damaged inputs | about 15 minutes with the gain latency |
 | `make gain-latency`, `gain-latency-fault` | requirement 6 on the RTL and the final netlist | about 10 minutes |
 | `make check-scan`, `check-scan-fault` | every scan chain shifted on the final netlist | about 4 minutes |
