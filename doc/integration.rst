@@ -237,14 +237,16 @@ view takes the slow clock-to-output and hides hold misses at the top.
        port budget's reference register named
 
 The LEF and the two Liberty models are also committed under ``views/``.
-They come from run rel9: its final database (commit 4e48a98, a clean
-checkout, uninterrupted) and the sign-off command's extraction of it.
-Release 1.0 carried rel3's, and rel5's, rel7's and rel8's came between.
-In rel9 setup and hold passed at every corner in both modes (+2.0 ps
-setup at SS, +2.1 ps hold at FF); the block is still not signed off, as
-the README states. The ECO of commit 3a0dc24 moves cfg_clk's tree and
-three SRAM taps by threshold swaps, so the next routed run will change
-the models of the AXI ports. ``make update-views`` copies a new build into
+They come from run rel9b: the flow of commit 3a0dc24 from the ECO on,
+on run rel9's routed database (rel9 is a clean ``make signoff`` of commit
+4e48a98), and the sign-off command's extraction of its final database;
+that database equals trial9b's, on which the sign-off command's slack,
+clocks and electrical checks passed (+2.0 ps setup at SS, +2.1 ps hold
+at FF). The full sign-off run was not made on it, and the block is not
+signed off, as the README states. Against rel9's layout, the ECO's
+balance step put three stages of cfg_clk's delay chain and three SRAM
+tap buffers on other threshold flavours. Release 1.0 carried rel3's
+views, and rel5's, rel7's, rel8's and rel9's came between. ``make update-views`` copies a new build into
 ``views/``.
 
 ``make check-views`` reads the views back. The pin and order checks read
@@ -367,6 +369,10 @@ run as follows, in ps of setup slack with the outside arrival taken out
      -
      - 0 of 658
    * - rel9, as the line above (read the same way)
+     - largest +6.8
+     -
+     - 0 of 658
+   * - rel9b, as the line above (read the same way)
      - largest +6.8
      -
      - 0 of 658

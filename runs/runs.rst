@@ -292,6 +292,16 @@ failed 14 DRC markers of one rule (first-pass.rst).
      - 11,596.6
      - 84,435
      - closure.rst
+   * - rel9b
+     - 65d49f8 (the ECO of 3a0dc24), clean clone with links to rel9's stages up to the route, make final THREADS=8, signoff run --only parasitics, make views check-views update-views
+     - GDS, views
+     - +2.0
+     - 0
+     - +2.1 (FF)
+     - 0
+     -
+     -
+     - closure.rst
 
 Cells after placement count every placed standard cell but taps, including
 the port and repair buffers and the scan flops.

@@ -33,9 +33,10 @@ within their limits, and requirement 10 met in every stage. 27 of the
 sign-off command's checks passed; the one that failed, `rebuilt`,
 compared rel9's views with rel8's committed ones, and passed 3 of 3 once
 rel9's views were committed (`signoff run --only rebuilt` on rel9's
-build). The own checks for stage paths, fan-out, gain latency, four-state
-gates and scan shift through every chain passed, with each damaged input
-caught.
+build); the committed views are now run rel9b's, for the ECO of commit
+3a0dc24 (below). The own checks for stage paths, fan-out, gain
+latency, four-state gates and scan shift through every chain passed,
+with each damaged input caught.
 
 The block is **not signed off**: rel9's own verdict was SIGNOFF FAIL on
 `rebuilt`, and the own design-figures check fails. Open, in
@@ -47,7 +48,9 @@ buffers on SRAM inputs. Commit 3a0dc24, after rel9, adds an ECO step
 that balances cfg_clk's delay chain and the SRAM taps by threshold
 swaps; on rel8's routed database (trial9b, equal to rel9's) it brought
 cfg_clk to -2.3 ps and ref_b0_lo to 34.0 ps, and mat_b0 and mat_b1 to
-65.8 and 69.2 ps, but no full run has included it yet.
+65.8 and 69.2 ps, with sign-off's slack, clocks and electrical checks
+passing; run rel9b ran it on rel9's routed database to build the views
+now committed, but no whole `make signoff` has included it yet.
 
 ![routed layout](runs/route_layout.png)
 
@@ -103,8 +106,8 @@ and uncertainty unless stated.
 | RTL comparison | every register proved | passes | rel9 | closed |
 | IR drop | 3% per rail | 2.23% (VDD), 1.54% (VSS) | rel9 | closed |
 | Power | workload at TT | 79.0 mW | rel9 | reported |
-| Hand-off views | read back by their own checks | abstract, SS and FF models: pins, SS model against flat timing, pin order; each check catches its damaged copy | rel9 | closed |
-| Views rebuilt | committed views equal a new build | 3 of 3 in `signoff run --only rebuilt` on rel9's build with its views committed; rel9's own run compared rel8's views, committed then, and failed | rel9 | closed for rel9's build |
+| Hand-off views | read back by their own checks | abstract, SS and FF models: pins, SS model against flat timing, pin order; each check catches its damaged copy (the damaged copies in rel9; rel9b's views read back without them) | rel9, rel9b | closed |
+| Views rebuilt | committed views equal a new build | rel9's own run compared rel8's views and failed; 3 of 3 with rel9's views on rel9's build. The committed views are now rel9b's (commit 3a0dc24's ECO on rel9's routed database), for the next whole run to rebuild | rel9, rel9b | **open** until a whole run passes it |
 
 ### Requirements 6, 10 and 11
 
@@ -167,9 +170,10 @@ runs/closure.rst with the attempts made:
   banks to 65.8 and 69.2 ps in trial9b; a threshold swap cannot move
   them further or remove the hold buffers.
 - A whole `make signoff` with SIGNOFF PASS: rel9's own run failed
-  `rebuilt` against the views committed before it. The views are now
-  rel9's; a run of a commit whose flow builds them again is still to
-  come, and with the ECO step of 3a0dc24 the views will change once more.
+  `rebuilt` against the views committed before it. The committed views
+  are now those of run rel9b, the flow of 3a0dc24 from the ECO on, on
+  rel9's routed database (doc/integration.rst); a whole run of this flow
+  should build them again, and has not been made.
 - The setup margin is thin: the lane operand stage keeps 2.0 ps at SS
   behind a chain of about 20 gates; an RTL change there (the weight
   operand rounded before the select, or the index decoded a cycle
@@ -195,7 +199,7 @@ run rel9 at eight threads on this machine, and of the last CI run.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | the test command, in three parts side by side on their own cores (logs in build/ci): model tests, unit tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement at CI effort with its checks, `signoff run --early` on the placed database, and the floorplan check with its damaged copies | 9.4 minutes (CI at commit c3b4ec3); 10.6 minutes on seven cores in a rehearsal of `.ci/run` at commit 815508c |
+| `make ci` | the test command, in three parts side by side on their own cores (logs in build/ci): model tests, unit tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement at CI effort with its checks, `signoff run --early` on the placed database, and the floorplan check with its damaged copies | 9.4 minutes (CI at commit c3b4ec3); 11.0 minutes in a rehearsal of `.ci/run` from a clean clone of commit 65d49f8 with an empty HOME |
 | `make synth`, `floorplan`, `pdn`, `scan` | synthesis, floorplan with the frozen outline and pins, power grid, scan flops | 1, under 1, 1 and under 1 minutes |
 | `make place` | placement with setup repair | 8 minutes |
 | `make stitch` | scan chains stitched on the placed database | under 1 minute |
