@@ -71,7 +71,7 @@ origin x0, the top's VSS straps must have their left edges at
 x0 + 3.52 + 10.8 k um.
 
 The specification allows 3% static IR drop per rail. The sign-off runs of
-rel8 and rel9 measured 2.23% (15.6 mV) on VDD inside the block, fed at all of its
+rel8, rel9 and rel10 measured 2.23% (15.6 mV) on VDD inside the block, fed at all of its
 M9 pins with the workload's 79.0 mW. That leaves 0.77% (5.4 mV at the
 typical corner's 0.7 V) for the top's grid and bumps up to the block's
 pins. Release 1.0's run, rel3, measured 1.79%, rel5 2.12% and rel7
@@ -181,7 +181,7 @@ Test
 Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``, with
 ``scan_en`` and ``test_mode``. Chain 7 holds the 148 ``cfg_clk`` flops,
 and chains 0 to 6 hold the ``clk`` flops, 1,607 or 1,608 each (runs
-rel4, rel5, rel7, rel8 and rel9; 1,545 or 1,546 in release 1.0's run rel3, before the
+rel4, rel5, rel7, rel8, rel9 and rel10; 1,545 or 1,546 in release 1.0's run rel3, before the
 combiner's register stage). A tester must shift at least 1,608
 cycles to load a pattern. The scan flops have only an inverting output,
 so each chain inverts the data an odd or even number of times as its
@@ -237,16 +237,15 @@ view takes the slow clock-to-output and hides hold misses at the top.
        port budget's reference register named
 
 The LEF and the two Liberty models are also committed under ``views/``.
-They come from run rel9b: the flow of commit 3a0dc24 from the ECO on,
-on run rel9's routed database (rel9 is a clean ``make signoff`` of commit
-4e48a98), and the sign-off command's extraction of its final database;
-that database equals trial9b's, on which the sign-off command's slack,
-clocks and electrical checks passed (+2.0 ps setup at SS, +2.1 ps hold
-at FF). The full sign-off run was not made on it, and the block is not
-signed off, as the README states. Against rel9's layout, the ECO's
-balance step put three stages of cfg_clk's delay chain and three SRAM
-tap buffers on other threshold flavours. Release 1.0 carried rel3's
-views, and rel5's, rel7's, rel8's and rel9's came between. ``make update-views`` copies a new build into
+They come from run rel10, a clean ``make signoff`` of commit 9a1bdac
+(the flow of commit 3a0dc24), and the sign-off command's extraction of
+its final database. That run gave SIGNOFF PASS, with +2.0 ps setup at SS
+and +2.1 ps hold at FF; its own design-figures check still fails, as the
+README states. They differ from run rel9b's, committed before, only in
+the comment line that names the digest of the database and SPEF they
+came from. Release 1.0
+carried rel3's views, and rel5's, rel7's, rel8's, rel9's and rel9b's
+came between. ``make update-views`` copies a new build into
 ``views/``.
 
 ``make check-views`` reads the views back. The pin and order checks read
@@ -373,6 +372,10 @@ run as follows, in ps of setup slack with the outside arrival taken out
      -
      - 0 of 658
    * - rel9b, as the line above (read the same way)
+     - largest +6.8
+     -
+     - 0 of 658
+   * - rel10, as the line above (read the same way)
      - largest +6.8
      -
      - 0 of 658

@@ -302,6 +302,16 @@ failed 14 DRC markers of one rule (first-pass.rst).
      -
      -
      - closure.rst
+   * - rel10
+     - 9a1bdac, clean checkout on a new machine, make signoff THREADS=8, uninterrupted; SIGNOFF PASS
+     - GDS, full sign-off, views, own checks
+     - +2.0
+     - 0
+     - +21.3 (SS), +2.1 (FF)
+     - 0
+     - 11,596.6
+     - 84,435
+     - closure.rst
 
 Cells after placement count every placed standard cell but taps, including
 the port and repair buffers and the scan flops.
