@@ -312,6 +312,16 @@ failed 14 DRC markers of one rule (first-pass.rst).
      - 11,596.6
      - 84,435
      - closure.rst
+   * - trial10
+     - route stage of 9a1bdac with the SRAM taps chosen again on the global route (not committed), from rel10's tree database, 8 threads
+     - global-route repair
+     - +0.1 (global route)
+     -
+     - +7.9 (FF, global route)
+     - 0
+     -
+     -
+     - closure.rst
 
 Cells after placement count every placed standard cell but taps, including
 the port and repair buffers and the scan flops.

@@ -165,7 +165,12 @@ what limits it:
 - 251 hold buffers sit on the inputs of five SRAMs. The registers that
   drive one SRAM's inputs spread up to 69 ps at FF (ref_b0_lo, on the
   tree's estimate), so a tap at their mean lead cannot meet the SRAM's
-  50 ps hold time at the earliest of them without buffers.
+  50 ps hold time at the earliest of them without buffers. In trial10
+  (runs/closure.rst), a route stage that chooses the taps again on the
+  global route by each SRAM's lead and its inputs' hold slack left 34
+  such buffers at global route, with setup at +0.1 ps there (rel10
+  -13.5 ps); the step is not committed and has not been routed in a
+  whole run.
 - The setup margin is thin: the lane operand stage keeps 2.0 ps at SS
   behind a chain of about 20 gates; an RTL change there (the weight
   operand rounded before the select, or the index decoded a cycle
