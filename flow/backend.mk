@@ -4,7 +4,10 @@ ROUTE_TIMEOUT ?= 14400
 ROUTE_OPENROAD := taskset -c $(CPUS) timeout $(ROUTE_TIMEOUT) openroad -no_init -exit
 
 $(eval $(call stamp,cts,$(FLOW_LIB) flow/cts.tcl $(SDC_FILES) $(BUILD)/stitch/inputs.sha256,))
-$(eval $(call stamp,route,$(FLOW_LIB) flow/route.tcl $(SDC_FILES) $(BUILD)/cts/inputs.sha256,))
+# ROUTE_SRAM_TAPS=1 chooses the SRAM taps again on the global route (trial10)
+ROUTE_SRAM_TAPS ?= 0
+export ROUTE_SRAM_TAPS
+$(eval $(call stamp,route,$(FLOW_LIB) flow/route.tcl $(SDC_FILES) $(BUILD)/cts/inputs.sha256,SRAM_TAPS=$(ROUTE_SRAM_TAPS)))
 $(eval $(call stamp,eco,$(FLOW_LIB) flow/eco.tcl flow/eco_apply.tcl $(SDC_FILES) $(BUILD)/route/inputs.sha256,))
 $(eval $(call stamp,final,$(FLOW_LIB) flow/final.tcl flow/stream_gds.py $(BUILD)/eco/inputs.sha256,))
 

@@ -48,6 +48,152 @@ read_sdc $::env(SDC_FILE)
 set grt_setup_before [sta::worst_slack -max -scene SS]
 set grt_hold_before [sta::worst_slack -min -scene FF]
 puts [format "global-route timing before repair: setup %.1f ps (SS), hold %.1f ps (FF)" $grt_setup_before $grt_hold_before]
+
+# SRAM taps again, on the global route's parasitics. The tree stage picks
+# each tap on the placement estimate, and the routed clock wires move the
+# registers behind it: in run rel10 the matrix banks' leads at FF went from
+# 57.4 and 57.8 ps at the tree to 73.2 and 74.8 ps routed, and the route
+# stage's hold repair put 251 hold buffers on SRAM inputs (none but 6 at the
+# tree). Each tap whose lead lies outside 35 to 55 ps, or whose inputs miss
+# hold by the repair's margin, tries the ungated tree nets that bring the
+# lead nearest its target (45 ps, or 55 ps where the inputs miss hold),
+# each measured after an incremental global route of the two nets, and
+# keeps the one of least cost: three times the lead's distance outside
+# 32 to 58 ps plus the inputs' hold slack short of 20 ps. A first trial
+# aimed at the lead alone took ref_b1_lo from +19.6 to -10.6 ps of hold.
+proc grt_clock_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> corner]} continue
+      dict lappend times $corner [$path arrival]
+    }
+    $paths finish
+  }
+  set found {}
+  dict for {corner values} $times {
+    dict set found $corner [expr {1e12 * ([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
+  }
+  return $found
+}
+proc grt_sram_sources {inst} {
+  set cell [get_cells [$inst getName]]
+  set inputs [get_pins -of_objects $cell -filter "direction == input && is_clock == 0"]
+  set sources {}
+  foreach start [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+    lappend sources {*}[get_pins -of_objects $start -filter "is_clock == 1"]
+  }
+  return [list $inputs $sources]
+}
+proc grt_sram_state {inst inputs sources} {
+  sta::worst_slack -min -scene FF
+  set values {}
+  foreach pin $sources {
+    set arrival [grt_clock_arrival $pin]
+    if {[dict exists $arrival FF]} { lappend values [dict get $arrival FF] }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set lead [expr {$mean - [dict get [grt_clock_arrival [get_pins [$inst getName]/clk]] FF]}]
+  set worst 1e9
+  foreach pin $inputs {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} { set worst $slack }
+  }
+  return [list $lead $worst $mean]
+}
+proc grt_tree_nets {} {
+  set block [ord::get_db_block]
+  set found {}
+  set pending [list [[$block findBTerm clk] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]] || [string match sram_tap_* [$inst getName]]} continue
+      set output [$inst getFirstOutput]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      lappend pending [$output getNet]
+      set arrival [grt_clock_arrival [get_pins [$inst getName]/Y]]
+      if {![dict exists $arrival FF]} continue
+      lassign [$inst getLocation] x y
+      lappend found [list [$output getNet] [dict get $arrival FF] [dbu_to_um $x] [dbu_to_um $y]]
+    }
+  }
+  return $found
+}
+proc grt_tap_cost {lead hold} {
+  set outside [expr {$lead < 32.0 ? 32.0 - $lead : ($lead > 58.0 ? $lead - 58.0 : 0.0)}]
+  return [expr {3.0 * $outside + max(0.0, 20.0 - $hold)}]
+}
+proc grt_connect_tap {tap net} {
+  global_route -start_incremental
+  set input [$tap findITerm A]
+  $input disconnect
+  $input connect $net
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+# The step is off unless ROUTE_SRAM_TAPS is 1 (make route ROUTE_SRAM_TAPS=1):
+# trial10 ran it to the global-route repair and the detailed route, and
+# no whole make signoff has run it yet (runs/closure.rst).
+if {[info exists ::env(ROUTE_SRAM_TAPS)] && $::env(ROUTE_SRAM_TAPS)} {
+  set tap_stream [open $out/sram_taps_grt.rpt w]
+  puts $tap_stream "SRAM taps on global-route parasitics: lead at FF (registers' mean less the SRAM's, ps) and worst hold slack at the SRAM's inputs at FF (ps)"
+  puts $tap_stream [format "%-10s %8s %8s %-28s %8s %8s %8s %-28s" role lead hold net target new_lead new_hold new_net]
+  set tree_nets [grt_tree_nets]
+  set retapped 0
+  dict for {role sram} [srams_by_role] {
+    lassign [grt_sram_sources $sram] inputs sources
+    set tap [[ord::get_db_block] findInst sram_tap_$role]
+    if {$tap eq "NULL"} { error "SRAM $role: no tap buffer sram_tap_$role" }
+    set current [[$tap findITerm A] getNet]
+    lassign [grt_sram_state $sram $inputs $sources] lead hold mean
+    set target [expr {$hold < 15.0 ? 55.0 : 45.0}]
+    if {$lead >= 35.0 && $lead <= 55.0 && $hold >= 15.0} {
+      puts $tap_stream [format "%-10s %8.1f %8.1f %-28s %8s" $role $lead $hold [$current getName] kept]
+      continue
+    }
+    set tap_delay [expr {[dict get [grt_clock_arrival [get_pins [$sram getName]/clk]] FF] \
+      - [dict get [grt_clock_arrival [get_pins [[[$current getFirstOutput] getInst] getName]/Y]] FF]}]
+    set want [expr {$mean - $target - $tap_delay}]
+    lassign [$tap getLocation] tx ty
+    set tx [dbu_to_um $tx]
+    set ty [dbu_to_um $ty]
+    set ranked {}
+    foreach entry $tree_nets {
+      lassign $entry net arrival x y
+      if {abs($x - $tx) + abs($y - $ty) > 120.0 || $net eq $current} continue
+      lappend ranked [list [expr {abs($arrival - $want)}] $net]
+    }
+    set best [list [grt_tap_cost $lead $hold] $current $lead $hold]
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 3] {
+      set net [lindex $entry 1]
+      grt_connect_tap $tap $net
+      lassign [grt_sram_state $sram $inputs $sources] new_lead new_hold
+      set cost [grt_tap_cost $new_lead $new_hold]
+      puts [format "SRAM %s: %s gives lead %.1f ps, hold %.1f ps, cost %.1f" $role [$net getName] $new_lead $new_hold $cost]
+      if {$cost < [lindex $best 0] - 0.5} {
+        set best [list $cost $net $new_lead $new_hold]
+      }
+    }
+    lassign $best miss net new_lead new_hold
+    if {[[$tap findITerm A] getNet] ne $net} { grt_connect_tap $tap $net }
+    if {$net ne $current} { incr retapped }
+    puts $tap_stream [format "%-10s %8.1f %8.1f %-28s %8.1f %8.1f %8.1f %-28s" $role $lead $hold [$current getName] \
+      $target $new_lead $new_hold [$net getName]]
+  }
+  close $tap_stream
+  # The moved tap inputs leave their nets' parasitics marked invalid (EST-0104
+  # in the first trial), so every net is estimated again
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  puts [format "SRAM taps on global-route parasitics: %d moved, setup %.1f ps (SS)" $retapped [sta::worst_slack -max -scene SS]]
+  step_done "SRAM taps on global-route parasitics"
+}
 # Slew repair with the test enables free, as in placement and the tree,
 # so that their fan-out is repaired too. The global route's estimate
 # reads slew under extraction on long nets (run rel2 kept 95 pins over
@@ -290,6 +436,12 @@ puts [format "global-route timing after repair: setup %.1f ps (SS), hold %.1f ps
 report_checks -path_delay max -scene SS -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $out/grt_paths.rpt
 step_done "global-route repair"
+# Trials stop here with ROUTE_GRT_ONLY=1, to judge a change at global route
+# before paying for the detailed route; the database is saved apart.
+if {[info exists ::env(ROUTE_GRT_ONLY)] && $::env(ROUTE_GRT_ONLY)} {
+  write_db $out/${design_name}_grt.odb
+  exit 0
+}
 
 # Antennas. The technology LEF states no antenna rules for ASAP7, so
 # check_antennas has nothing to judge and the kit has no diode cell.

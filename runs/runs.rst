@@ -313,11 +313,11 @@ failed 14 DRC markers of one rule (first-pass.rst).
      - 84,435
      - closure.rst
    * - trial10
-     - route stage of 9a1bdac with the SRAM taps chosen again on the global route (not committed), from rel10's tree database, 8 threads
-     - global-route repair
-     - +0.1 (global route)
-     -
-     - +7.9 (FF, global route)
+     - route stage of 9a1bdac with the SRAM taps chosen again on the global route (the step now behind ROUTE_SRAM_TAPS=1), from rel10's tree database, then detailed route, ECO and design figures, 8 threads
+     - ECO (no final stage, no sign-off)
+     - +2.4 (ECO's extraction; +0.1 at global route)
+     - 0
+     - +14.6 (SS), +2.0 (FF)
      - 0
      -
      -

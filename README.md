@@ -167,10 +167,11 @@ what limits it:
   tree's estimate), so a tap at their mean lead cannot meet the SRAM's
   50 ps hold time at the earliest of them without buffers. In trial10
   (runs/closure.rst), a route stage that chooses the taps again on the
-  global route by each SRAM's lead and its inputs' hold slack left 34
-  such buffers at global route, with setup at +0.1 ps there (rel10
-  -13.5 ps); the step is not committed and has not been routed in a
-  whole run.
+  global route by each SRAM's lead and its inputs' hold slack, routed
+  and run through the ECO, left 34 such buffers and put both matrix
+  banks in the window, but the two low reference banks outside it (66.4
+  and 67.0 ps) and the spread at 126.3 ps. The step is committed behind
+  `ROUTE_SRAM_TAPS=1`, off by default; no whole run has used it.
 - The setup margin is thin: the lane operand stage keeps 2.0 ps at SS
   behind a chain of about 20 gates; an RTL change there (the weight
   operand rounded before the select, or the index decoded a cycle
@@ -202,7 +203,7 @@ run rel10 at eight threads on this machine, and of the last CI run.
 | `make place` | placement with setup repair | 8 minutes |
 | `make stitch` | scan chains stitched on the placed database | under 1 minute |
 | `make cts` | clock gates copied and placed, clock trees, SRAM taps, scan links reordered with both chain ends at the mean clock arrival, repair (hold on scan inputs with a margin of their own) | 16 minutes |
-| `make route` | global route, repair on its parasitics (setup, useful skew on the launch side, slew, a split of slow high-fanout nets, hold in two passes), detailed route | 55 minutes |
+| `make route` | global route, repair on its parasitics (setup, useful skew on the launch side, slew, a split of slow high-fanout nets, hold in two passes), detailed route; with `ROUTE_SRAM_TAPS=1` also the SRAM taps chosen again on the global route (trial10, off by default), and with `ROUTE_GRT_ONLY=1` a stop after the global-route repair for trials | 55 minutes |
 | `make eco` | extraction, the constraints read again on its parasitics, and threshold swaps alone: setup on the data paths, slew at the drivers, useful skew in the routed clock tree and setup time at the capturing flops (`skew_moves.rpt`), cfg_clk's delay chain and the SRAM taps (since 3a0dc24), then hold; with `ECO_DELAY_CELLS=1` also delay cells at the hold endpoints left, with incremental global and detailed routing | 20 minutes |
 | `make final` | fillers, the final database, DEF, netlist and GDS | under 1 minute |
 | `make signoff` | all of the above, then the sign-off command's extraction alone (5 minutes), the views with their read-back checks (8 minutes), `signoff run` with `--record` (33 minutes), and the own checks with their damaged inputs (stage paths, fan-out, design figures, four-state gate simulation, gain latency, scan shift; 24 minutes) | 2 hours 56 minutes (rel10) |
