@@ -198,7 +198,7 @@ run rel10 at eight threads on this machine, and of the last CI run.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | the test command, in three parts side by side on their own cores (logs in build/ci): model tests, unit tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement at CI effort with its checks, `signoff run --early` on the placed database, and the floorplan check with its damaged copies | 9.4 minutes (CI at commit c3b4ec3); 11.0 minutes in a rehearsal of `.ci/run` from a clean clone of commit 65d49f8 with an empty HOME |
+| `make ci` | the test command, in three parts side by side on their own cores (logs in build/ci): model tests, unit tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement at CI effort with its checks, `signoff run --early` on the placed database, and the floorplan check with its damaged copies | 10.5 minutes (CI at commit 9a1bdac); 8.0 minutes in a rehearsal of `.ci/run` from a clean clone of commit 5b6d1a8 with an empty HOME |
 | `make synth`, `floorplan`, `pdn`, `scan` | synthesis, floorplan with the frozen outline and pins, power grid, scan flops | 1, under 1, 1 and under 1 minutes |
 | `make place` | placement with setup repair | 8 minutes |
 | `make stitch` | scan chains stitched on the placed database | under 1 minute |
