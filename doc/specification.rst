@@ -246,7 +246,9 @@ block's first update begins, and set when a block's last update completes.
 The core also keeps a note that the final matrix is unfit to keep. The note
 is set by the last update of a block when the matrix is spread (with dmin
 the smallest real part of the 16 new diagonal entries, dmin <= 0 or
-dmin 2^12 < nmax), and by any update of the block that saturated the
+dmin 2^12 < nmax) or grown (E' - s_req > -21, judged before the exponent
+is clamped to its range, which holds exactly when nmax 2^E' is at least
+2^9, twice delta), and by any update of the block that saturated the
 exponent or a matrix entry.
 
 A block keeps P only when its latched keep-P bit is set, P_VALID is set and
@@ -255,8 +257,8 @@ reads the previous block's final matrix, with its exponent and shift.
 Otherwise it starts from delta I, and if its keep-P bit was set,
 P_RESTARTED is set.
 
-The rule bounds what a silent chain or a long silence can do to a kept
-matrix. An unexcited direction of P grows by 1 + 2^-m every update,
+The spread test bounds what a silent chain can do to a kept matrix. An
+unexcited direction of P grows by 1 + 2^-m every update,
 2^(256 log2(1 + 2^-m)) per block: 52.9 times (2^5.7) at m = 6 and 1.06
 times at m = 12. With the largest entry near 2^30 and 20-bit operands, an
 entry below 2^11 rounds to zero, so once the ratio of the largest to the
@@ -264,20 +266,40 @@ smallest diagonal passes about 2^19 the other chains' pi becomes zero and
 their weights freeze. The restart at a ratio of 2^12 comes well before
 that. In the reference model's silent-chain case at full level the ratio
 already passes 2^12 within the first block at m = 6, so such a block never
-keeps P, while at m = 12 every second block does. Through an all-zero
-stretch a kept matrix grows uniformly, is never spread, and keeps growing
-until its exponent and then its entries saturate; the saturation marks it,
-so the first block after the stretch starts from delta I.
+keeps P, while at m = 12 every second block does.
+
+The grown test bounds what an idle period can do. Through an all-zero
+stretch every direction of P grows alike, so the matrix is never spread,
+but it soon far exceeds what the next full-level block needs (about 2^17
+times after three blocks at m = 6). That block's first updates would bring
+one direction down by that factor while the others stay near the largest
+entry. The 20-bit operands would lose it, S would turn negative, the
+denominator would clamp and the weights would saturate. Because a kept
+matrix starts its block below 2 delta, P in a stretch restarts from delta I
+in the block after the one that took it past 2 delta, and from then on in
+every block at m = 6 and every 12th block at m = 12. It never exceeds one
+block's growth times 2 delta (106 delta at m = 6). The exponent stays far
+inside its range, and the first block after a stretch of any length starts
+from at most 2 delta.
+
+A matrix that sees signal is normally far below 2 delta. Its steady size is
+about 1/(2^m p), with p the mean of |u_j|^2 and 2^m up to 256, so at m = 6
+a signal with p below 2^-15 keeps every block's matrix grown. Every block
+then starts from delta I and sets P_RESTARTED, as with KEEP_P clear.
 
 Accuracy
 ~~~~~~~~
 
 The reference model runs the same arithmetic bit-exactly and also in double
-precision. Its test cases run 8 consecutive blocks each (32 for the long
-silence) at m = 6 and m = 12, with KEEP_P set and clear, at full level
-(-3 dBFS peak) and low level (-30 dBFS peak), with a 12 dB level step, an
-all-zero stretch, correlated chains and one silent chain. The feedback is a
-fixed weighted sum of the chains' two taps with a little noise.
+precision. Its test cases run 8 consecutive blocks each at m = 6 and
+m = 12, with KEEP_P set and clear, at full level (-3 dBFS peak) and low
+level (-30 dBFS peak), with a 12 dB level step, a two-block all-zero
+stretch, correlated chains and one silent chain. Further cases keep P
+through an all-zero stretch between one full-level block and two more:
+1, 2, 3, 5 and 29 blocks at m = 6, 14 blocks at m = 8, 56 at m = 10 and
+200 at m = 12. All but the one- and two-block stretches are long
+enough to grow an unexcited P 2^17-fold or more. The feedback is a fixed
+weighted sum of the chains' two taps with a little noise.
 
 .. list-table::
    :header-rows: 1
@@ -287,8 +309,7 @@ fixed weighted sum of the chains' two taps with a little noise.
    * - Hermitian error of every stored matrix, bit-exact model
      - exactly 0
    * - Saturation flags set (matrix, weight, exponent, denominator)
-     - 0 in every case but the all-zero stretches, where only the
-       exponent and matrix flags may be set
+     - 0 in every case
    * - Weight error after each block, bit-exact against double precision
        with the same start decisions, relative to the weight vector's norm
      - at most -60 dB
@@ -296,19 +317,10 @@ fixed weighted sum of the chains' two taps with a little noise.
        precision with the same weights
      - at most 2 LSB
 
-The run table in the model's records gives the measured figures; the worst
-weight error is near -70 dB, in the silent-chain case at m = 6.
-
-The limits do not hold after an all-zero stretch of middling length with
-KEEP_P set. A stretch of a few blocks grows P without saturating it, so the
-next block at full level keeps the grown matrix. In the model's case of
-three all-zero blocks at m = 6 followed by full-level blocks, that block's
-weight error is +31 dB, WEIGHT_SATURATED is set in 222 of its updates and
-DENOMINATOR_CLAMPED in 183, and the block after it is back at -34 dB. The
-test set's short (two blocks) and long (32 blocks) stretches miss this
-length, so it is listed as an open weakness of the keep-P rule rather than
-covered by the limits above. Software that keeps P across idle periods
-should clear KEEP_P after one.
+The model's test run ends with a table of the measured figures. No case
+sets a saturation flag. The worst weight error is -73 dB, in the
+silent-chain case at m = 6. In the cases with an all-zero stretch it is
+-98 dB or lower.
 
 Update schedule
 ---------------

@@ -23,7 +23,6 @@ def worst(values):
 class CaseResult:
     name: str
     scenario: str
-    zero_stretch: bool
     level: str
     blocks: int
     hermitian: int = 0
@@ -59,11 +58,9 @@ def check_hermitian(result):
 
 
 def check_saturation(result):
-    # A kept matrix grows through an all-zero stretch until its exponent and then its entries saturate
-    allowed = {"EXPONENT_SATURATED", "MATRIX_SATURATED"} if result.zero_stretch else set()
-    unexpected = {flag: count for flag, count in result.saturations().items() if count and flag not in allowed}
-    if unexpected:
-        return f"saturating updates {unexpected}"
+    flagged = {flag: count for flag, count in result.saturations().items() if count}
+    if flagged:
+        return f"saturating updates {flagged}"
     return None
 
 
@@ -111,7 +108,7 @@ def run_case(case, model_class=BitExactModel):
     """Figures of a case, block by block."""
     bit = model_class()
     double = DoubleModel()
-    result = CaseResult(case.name, case.scenario, case.zero_stretch, case.level, len(case.blocks))
+    result = CaseResult(case.name, case.scenario, case.level, len(case.blocks))
     taps = active_taps(case)
 
     def watch(update):

@@ -209,7 +209,7 @@ class BitExactModel:
         self.exponent = DELTA_EXPONENT
         self.shift = 0
         self.p_valid = False
-        self.spread = False
+        self.unfit = False
         self.kept_p = False
         self.clear_flags()
         self.counts = dict.fromkeys(FLAG_NAMES, 0)
@@ -239,7 +239,7 @@ class BitExactModel:
         record = _record(trace)
 
         # Start of block
-        self.kept_p = bool(keep_p) and self.p_valid and not self.spread
+        self.kept_p = bool(keep_p) and self.p_valid and not self.unfit
         self.p_valid = False
         restart_flags = []
         if not self.kept_p:
@@ -263,7 +263,7 @@ class BitExactModel:
                 state["m"] = m
                 record(state)
         # A matrix that saturated anywhere in the block is not kept
-        self.spread = self.spread or saturated
+        self.unfit = self.unfit or saturated
         self.p_valid = True
 
         # Separation
@@ -370,18 +370,20 @@ class BitExactModel:
         # Next shift and exponent
         nmax = largest_part(n_i, n_q)
         s_request = 29 - msb(nmax) if nmax else 0
-        e_next = e_work - s_request
-        if not EXPONENT_MIN <= e_next <= EXPONENT_MAX:
-            e_next = min(max(e_next, EXPONENT_MIN), EXPONENT_MAX)
+        e_request = e_work - s_request
+        e_next = min(max(e_request, EXPONENT_MIN), EXPONENT_MAX)
+        if e_next != e_request:
             self._set_flag("EXPONENT_SATURATED", raised)
         self.matrix_i = n_i
         self.matrix_q = n_q
         self.exponent = e_work
         self.shift = e_work - e_next
 
-        # Spread note
+        # Keep-P note
         dmin = min(n_i[d] for d in DIAGONAL)
-        self.spread = dmin <= 0 or (dmin << 12) < nmax
+        spread = dmin <= 0 or (dmin << 12) < nmax
+        grown = e_request > DELTA_EXPONENT
+        self.unfit = spread or grown
 
         return {
             "s": s,
@@ -405,7 +407,8 @@ class BitExactModel:
             "W": [list(p) for p in zip(new_i, new_q)],
             "nmax": nmax,
             "dmin": dmin,
-            "spread": self.spread,
+            "spread": spread,
+            "grown": grown,
             "s_next": self.shift,
             "E_next": e_next,
             "flags": raised,
@@ -470,13 +473,13 @@ class DoubleModel:
         self.w = np.zeros(TAPS, dtype=complex)
         self.p = None
         self.p_valid = False
-        self.spread = False
+        self.unfit = False
         self.kept_p = False
 
     def run_block(self, ref, fb, x_prev, m, keep_p, kept_p=None):
         """One block; kept_p forces the start decision (for a comparison with the bit-exact model)."""
         if kept_p is None:
-            kept_p = bool(keep_p) and self.p_valid and not self.spread
+            kept_p = bool(keep_p) and self.p_valid and not self.unfit
         self.kept_p = kept_p
         if not kept_p:
             self.p = self.delta * np.eye(TAPS, dtype=complex)
@@ -496,6 +499,8 @@ class DoubleModel:
                 self.w = self.w + k * np.conj(e)
         dmin = self.p.diagonal().real.min()
         pmax = max(np.abs(self.p.real).max(), np.abs(self.p.imag).max())
-        self.spread = dmin <= 0 or dmin * 2.0**12 < pmax
+        spread = dmin <= 0 or dmin * 2.0**12 < pmax
+        grown = pmax >= 2.0 * self.delta
+        self.unfit = spread or grown
         self.p_valid = True
         return separate_double(self.w, ref, fb, x_prev)

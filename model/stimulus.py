@@ -12,9 +12,13 @@ STEP_DB = 12.0
 NOISE_DBC = -50.0
 SILENT_CHAIN = 5
 ZERO_BLOCKS = (3, 4)
-SCENARIOS = ("full", "low", "step", "zeros", "correlated", "silent", "longzeros")
+SCENARIOS = ("full", "low", "step", "zeros", "correlated", "silent", "longzeros", "stretch")
 BLOCKS = 8
 LONG_ZERO_BLOCKS = 32
+
+# Blocks of each all-zero stretch, by m. All but the two shortest are long enough to grow an
+# unexcited P 2^17-fold or more.
+STRETCHES = {6: (1, 2, 3, 5), 8: (14,), 10: (56,), 12: (200,)}
 
 
 @dataclass
@@ -37,10 +41,6 @@ class Case:
     blocks: list = field(default_factory=list)
 
     @property
-    def zero_stretch(self):
-        return self.scenario in ("zeros", "longzeros")
-
-    @property
     def level(self):
         return "low" if self.scenario == "low" else "full"
 
@@ -50,16 +50,25 @@ def case_name(scenario, m, keep_p):
 
 
 def all_case_names():
-    names = [case_name(s, m, k) for s in SCENARIOS[:-1] for m in (6, 12) for k in (False, True)]
-    # The exponent climbs about 6 per zero block at m = 6 only when P is kept
-    return names + [case_name("longzeros", 6, True)]
+    names = [case_name(s, m, k) for s in SCENARIOS[:-2] for m in (6, 12) for k in (False, True)]
+    # Zero stretches with P kept
+    names.append(case_name("longzeros", 6, True))
+    for m, lengths in STRETCHES.items():
+        names += [case_name(f"stretch{n}", m, True) for n in lengths]
+    return names
 
 
 def parse_case_name(name):
+    """Scenario, m, keep-P bit and, for stretchN, the N blocks of the stretch."""
     scenario, m_text, keep_text = name.split("_")
+    stretch = 0
+    if scenario.startswith("stretch") and scenario[7:].isdigit():
+        scenario, stretch = "stretch", int(scenario[7:])
+    if scenario == "stretch" and stretch < 1:
+        raise ValueError(f"unknown case {name!r}")
     if scenario not in SCENARIOS or not m_text.startswith("m") or keep_text not in ("keep0", "keep1"):
         raise ValueError(f"unknown case {name!r}")
-    return scenario, int(m_text[1:]), keep_text == "keep1"
+    return scenario, int(m_text[1:]), keep_text == "keep1", stretch
 
 
 def complex_gaussian(rng, shape):
@@ -101,7 +110,7 @@ def envelope(scenario, blocks):
     if scenario == "zeros":
         for b in ZERO_BLOCKS:
             gain[b * SAMPLES + 1:(b + 1) * SAMPLES + 1] = 0.0
-    if scenario == "longzeros":
+    if scenario in ("longzeros", "stretch"):
         gain[SAMPLES + 1:(blocks - 2) * SAMPLES + 1] = 0.0
     return gain
 
@@ -120,10 +129,12 @@ def make_case(name, seed=1, blocks=None, coupling_change=None):
     """Inputs of a case: a continuous stream cut into blocks, sample 0 being block 0's x(-1).
 
     From block coupling_change on, the feedback uses a second set of coupling weights.
+    The zero scenarios longzeros and stretchN leave the first and the last two blocks
+    at full level, so stretchN has N + 3 blocks by default.
     """
-    scenario, m, keep_p = parse_case_name(name)
+    scenario, m, keep_p, stretch = parse_case_name(name)
     if blocks is None:
-        blocks = LONG_ZERO_BLOCKS if scenario == "longzeros" else BLOCKS
+        blocks = {"longzeros": LONG_ZERO_BLOCKS, "stretch": stretch + 3}.get(scenario, BLOCKS)
     rng = np.random.default_rng([seed, SCENARIOS.index(scenario)])
     length = blocks * SAMPLES + 1
     coupling = np.tile(random_coupling(rng), (length, 1))

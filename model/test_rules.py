@@ -1,4 +1,4 @@
-"""Block-level rules: latched settings, x(-1), P_VALID, the spread rule and the Hermitian pass B."""
+"""Block-level rules: latched settings, x(-1), P_VALID, the keep-P note and the Hermitian pass B."""
 
 import copy
 import json
@@ -40,12 +40,12 @@ class NoSpreadRule(BitExactModel):
 
     def _update(self, *args):
         state = super()._update(*args)
-        self.spread = False
+        self.unfit = False
         return state
 
     def run_block(self, *args, **kwargs):
         outputs = super().run_block(*args, **kwargs)
-        self.spread = False
+        self.unfit = False
         return outputs
 
 
@@ -192,6 +192,71 @@ def test_silent_chain_keeps_other_chains_adapting():
 def test_without_spread_rule_weights_stop_adapting():
     result = run_named_case("silent_m6_keep1", blocks=8, coupling_change=6, model_class=NoSpreadRule)
     assert min(result.true_error_db[6:]) > -20.0
+
+
+# Grown matrix
+
+def growth_blocks():
+    """A full-level block and the all-zero blocks that take P from delta I to 1.988 delta.
+
+    Without input P grows by (1 + 2^-m)^256 a block, 1.648 times at m = 9 and 1.065 times at
+    m = 12, so the zero blocks end at 1.648, 1.754, 1.867 and 1.988 delta.
+    """
+    live = make_case("full_m6_keep1", blocks=1).blocks[0]
+    zero = (np.zeros_like(live.ref), np.zeros_like(live.fb), np.zeros_like(live.x_prev))
+    return live, [zero + (9, False)] + [zero + (12, True)] * 3
+
+
+def test_grown_matrix_is_not_kept():
+    # The fifth block starts from 1.988 delta and ends at 2.116 delta
+    live, zeros = growth_blocks()
+    blocks = zeros + [zeros[-1], (live.ref, live.fb, live.x_prev, 6, True)]
+    bit = BitExactModel()
+    double = DoubleModel()
+    kept, double_kept, largest, double_largest = [], [], [], []
+    for ref, fb, x_prev, m, keep_p in blocks:
+        trace = []
+        bit.run_block(ref, fb, x_prev, m, keep_p, trace)
+        double.run_block(ref, fb, x_prev, m, keep_p)
+        kept.append(bit.kept_p)
+        double_kept.append(double.kept_p)
+        largest.append(trace[-1]["nmax"] * 2.0 ** trace[-1]["E_prime"] / 256)
+        double_largest.append(max(np.abs(double.p.real).max(), np.abs(double.p.imag).max()) / 256)
+
+    # Kept just under 2 delta, restarted after it
+    assert 1.98 < largest[3] < 2.0 < largest[4] < 2.2
+    assert 1.98 < double_largest[3] < 2.0 < double_largest[4] < 2.2
+    assert kept == [False, True, True, True, True, False]
+    assert double_kept == kept
+    assert (trace[0]["E"], trace[0]["s"]) == (DELTA_EXPONENT, 0)
+    assert "P_RESTARTED" in trace[0]["flags"]
+    assert bit.counts["P_RESTARTED"] == 1
+    assert not any(bit.counts[name] for name in bit.counts if name != "P_RESTARTED")
+
+
+def test_grown_note_follows_the_last_update():
+    # P passes 2 delta in the zero lead-in of a block kept from 1.988 delta, and the
+    # full-level samples after it bring P back down before the block ends.
+    live, zeros = growth_blocks()
+    bit = BitExactModel()
+    double = DoubleModel()
+    for ref, fb, x_prev, m, keep_p in zeros:
+        bit.run_block(ref, fb, x_prev, m, keep_p)
+        double.run_block(ref, fb, x_prev, m, keep_p)
+    ref = live.ref.copy()
+    fb = live.fb.copy()
+    ref[:64] = 0
+    fb[:64] = 0
+    trace = []
+    bit.run_block(ref, fb, np.zeros_like(live.x_prev), 12, True, trace)
+    double.run_block(ref, fb, np.zeros_like(live.x_prev), 12, True)
+    grown = [update["grown"] for update in trace]
+    assert bit.kept_p and any(grown) and not grown[-1]
+
+    bit.run_block(live.ref, live.fb, live.x_prev, 6, True)
+    double.run_block(live.ref, live.fb, live.x_prev, 6, True)
+    assert bit.kept_p and double.kept_p
+    assert not any(bit.counts.values())
 
 
 # Double-precision reference

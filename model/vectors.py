@@ -84,7 +84,7 @@ def main(argv=None):
     )
     parser.add_argument("--case", required=True, choices=all_case_names(), metavar="CASE")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--blocks", type=int, help="default 8, or 32 for longzeros")
+    parser.add_argument("--blocks", type=int, help="default 8, 32 for longzeros, N + 3 for stretchN")
     parser.add_argument("--matrix", action="store_true", help="also write every stored matrix as memory words")
     parser.add_argument("--out", required=True, help="output folder, for example build/model/vectors")
     args = parser.parse_args(argv)
