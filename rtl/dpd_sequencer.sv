@@ -183,10 +183,11 @@ module dpd_sequencer
 
   // A block starts from delta I unless it asks to keep P and the last matrix may be kept
   logic spread;
+  logic grown;
   logic damaged;
   logic keep_now;
 
-  assign keep_now = block_keep_p && p_valid && !spread && !damaged;
+  assign keep_now = block_keep_p && p_valid && !spread && !grown && !damaged;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -494,10 +495,13 @@ module dpd_sequencer
     end
   end
 
-  // The exponent saturates at the end of its range, and the shift follows it
+  // The exponent saturates at the end of its range, and the shift follows it. A matrix whose
+  // next exponent, before that clamp, lies above delta's has grown to twice delta. It is not
+  // kept, so that P restarts before a stretch without excitation can take it far.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spread                  <= 1'b0;
+      grown                   <= 1'b0;
       matrix_exponent         <= DELTA_EXPONENT[7:0];
       matrix_shift            <= 6'sd0;
       flag_exponent_saturated <= 1'b0;
@@ -508,6 +512,7 @@ module dpd_sequencer
                || (44'(lowest_diagonal) <<< 12) < 44'(largest);
       end
       if (running && !lead_in && cycle == 9'(EXPONENT_UPDATE)) begin
+        grown           <= e_next > DELTA_EXPONENT;
         matrix_exponent <= e_work[7:0];
         if (e_next < -10'sd128) begin
           matrix_shift            <= 6'(e_work + 10'sd128);

@@ -1,17 +1,21 @@
 """Engine vectors for cases that the model's own set leaves out.
 
-saturation: a full-level block followed by 30 all-zero blocks with P kept, at m = 6. With no
-input an unexcited P grows by 1 + 2^-m every update, so the matrix exponent reaches the top of
-its range after about 26 blocks, and the mantissas then saturate.
+stretch: a full-level block followed by 30 all-zero blocks with P kept, at m = 6. With no input
+an unexcited P grows by 1 + 2^-m every update, about 2^6 over a block at m = 6. The kept matrix
+reaches twice delta in block 2, so every block from block 3 on starts from delta I and raises
+P_RESTARTED, and the exponent stays far from the ends of its range.
 
 forget: one block at each m from 7 to 11, keeping P in every other block.
 
-damage: an all-zero stretch of 27 blocks from delta I, the first at m = 9 and without KEEP_P, the
-others at m = 6 with P kept, then two full-level blocks at m = 6 that ask to keep P. The exponent
-saturates from update 229 of block 26, whose entries do not saturate and whose last update is
-not spread, so only the saturation part of the keep-P note is set. Block 27 must then start from
-delta I and raise the case's first P_RESTARTED, and block 28 keeps P again. A core that judges
-only the spread test keeps the saturated matrix in block 27, and its weights and flags differ.
+grown: a full-level block, three all-zero blocks and two full-level blocks, all at m = 6 with P
+kept. Block 2's matrix ends at twice delta or more, so block 3 restarts, and block 4 restarts
+because block 3's matrix grew as much from delta I. Block 5 keeps P. A core that does not judge
+the growth keeps the grown matrix in block 4, and its exponent, entries and weights saturate.
+
+border: an all-zero stretch of 27 blocks from delta I, the first at m = 9 and without KEEP_P,
+the others at m = 6 with P kept, then two full-level blocks at m = 6 that ask to keep P. Block 0
+grows P by (1 + 2^-9)^256, about 1.65, so its next exponent equals delta's and block 1 keeps the
+matrix. Blocks 2 to 27 restart, and block 28 keeps P again.
 
 The files have the layout that tests/engine/run.sh writes for the model's cases.
 """
@@ -26,10 +30,13 @@ from model.stimulus import make_case
 from model.vectors import hex_lines
 
 
-def saturation_blocks():
+def zero_block(block):
+    return (np.zeros_like(block.ref), np.zeros_like(block.fb), np.zeros_like(block.x_prev))
+
+
+def stretch_blocks():
     first = make_case("full_m6_keep1", seed=3, blocks=1).blocks[0]
-    zero = (np.zeros_like(first.ref), np.zeros_like(first.fb), np.zeros_like(first.x_prev))
-    return [(first.ref, first.fb, first.x_prev, 6, True)] + [zero + (6, True)] * 30
+    return [(first.ref, first.fb, first.x_prev, 6, True)] + [zero_block(first) + (6, True)] * 30
 
 
 def forget_blocks():
@@ -37,14 +44,25 @@ def forget_blocks():
     return [(b.ref, b.fb, b.x_prev, 7 + n, n % 2 == 1) for n, b in enumerate(case.blocks)]
 
 
-def damage_blocks():
+def grown_blocks():
+    live = make_case("full_m6_keep1", seed=9, blocks=3).blocks
+    stretch = [zero_block(live[0]) + (6, True)] * 3
+    return ([(live[0].ref, live[0].fb, live[0].x_prev, 6, True)] + stretch
+            + [(b.ref, b.fb, b.x_prev, 6, True) for b in live[1:]])
+
+
+def border_blocks():
     live = make_case("full_m6_keep1", seed=7, blocks=2).blocks
-    zero = (np.zeros_like(live[0].ref), np.zeros_like(live[0].fb), np.zeros_like(live[0].x_prev))
-    stretch = [zero + (9, False)] + [zero + (6, True)] * 26
+    stretch = [zero_block(live[0]) + (9, False)] + [zero_block(live[0]) + (6, True)] * 26
     return stretch + [(b.ref, b.fb, b.x_prev, 6, True) for b in live]
 
 
-CASES = {"saturation": saturation_blocks, "forget": forget_blocks, "damage": damage_blocks}
+CASES = {
+    "stretch": stretch_blocks,
+    "forget": forget_blocks,
+    "grown": grown_blocks,
+    "border": border_blocks,
+}
 
 
 def write(case, folder):

@@ -28,9 +28,10 @@ cases=(
   "full_m12_keep0 2 0"
   "full_m6_keep1 3 30"
   "zeros_m12_keep1 5 0"
-  "saturation 31 0"
+  "stretch 31 0"
   "forget 5 10"
-  "damage 29 0"
+  "grown 6 0"
+  "border 29 0"
 )
 
 # Vectors from the bit-exact model, with the per-update weights and block fields as hex
@@ -38,7 +39,7 @@ mkdir -p "$build/vectors"
 for entry in "${cases[@]}"; do
   read -r name count stall <<< "$entry"
   folder=$build/vectors/$name
-  if [ "$name" = saturation ] || [ "$name" = forget ] || [ "$name" = damage ]; then
+  if [ "$name" = stretch ] || [ "$name" = forget ] || [ "$name" = grown ] || [ "$name" = border ]; then
     (cd "$root" && "$python" -m tests.engine.extra_vectors "$name" "$folder") > /dev/null
     continue
   fi
