@@ -47,6 +47,22 @@ module dpd_axi_regs #(
   localparam logic [5:0] COMMAND = 6'h04;
   localparam logic [5:0] STATUS  = 6'h05;
 
+  // Handshake outputs
+  // Each register clears only at the edge after the bank's reset asserts, so the reset also masks
+  // the port. Otherwise a transfer could complete at the edge at which the bank resets, and its
+  // response would be lost.
+  logic write_address_ready;
+  logic write_data_ready;
+  logic write_response_valid;
+  logic read_address_ready;
+  logic read_data_valid;
+
+  assign s_axi_awready = write_address_ready && rst_n;
+  assign s_axi_wready  = write_data_ready && rst_n;
+  assign s_axi_bvalid  = write_response_valid && rst_n;
+  assign s_axi_arready = read_address_ready && rst_n;
+  assign s_axi_rvalid  = read_data_valid && rst_n;
+
   // Write channel
   logic        write_address_held;
   logic [5:0]  write_word;
@@ -73,17 +89,17 @@ module dpd_axi_regs #(
 
   always_ff @(posedge cfg_clk) begin
     if (!rst_n) begin
-      write_address_held <= 1'b0;
-      write_data_held    <= 1'b0;
-      s_axi_awready      <= 1'b0;
-      s_axi_wready       <= 1'b0;
-      s_axi_bvalid       <= 1'b0;
+      write_address_held   <= 1'b0;
+      write_data_held      <= 1'b0;
+      write_address_ready  <= 1'b0;
+      write_data_ready     <= 1'b0;
+      write_response_valid <= 1'b0;
     end else begin
-      write_address_held <= write_address_held_next;
-      write_data_held    <= write_data_held_next;
-      s_axi_awready      <= !write_address_held_next && !bvalid_next;
-      s_axi_wready       <= !write_data_held_next && !bvalid_next;
-      s_axi_bvalid       <= bvalid_next;
+      write_address_held   <= write_address_held_next;
+      write_data_held      <= write_data_held_next;
+      write_address_ready  <= !write_address_held_next && !bvalid_next;
+      write_data_ready     <= !write_data_held_next && !bvalid_next;
+      write_response_valid <= bvalid_next;
     end
   end
 
@@ -175,13 +191,13 @@ module dpd_axi_regs #(
 
   always_ff @(posedge cfg_clk) begin
     if (!rst_n) begin
-      read_pending  <= 1'b0;
-      s_axi_arready <= 1'b0;
-      s_axi_rvalid  <= 1'b0;
+      read_pending       <= 1'b0;
+      read_address_ready <= 1'b0;
+      read_data_valid    <= 1'b0;
     end else begin
-      read_pending  <= read_pending_next;
-      s_axi_arready <= !read_pending_next && !rvalid_next;
-      s_axi_rvalid  <= rvalid_next;
+      read_pending       <= read_pending_next;
+      read_address_ready <= !read_pending_next && !rvalid_next;
+      read_data_valid    <= rvalid_next;
     end
   end
 
@@ -193,7 +209,9 @@ module dpd_axi_regs #(
 
   // Weight readback
   // Reading WEIGHT_I(j) copies the Q part of weight j into q_hold in the same cycle. A
-  // WEIGHT_Q(j) read returns the copy only if the last weight read was WEIGHT_I(j).
+  // WEIGHT_Q(j) read returns the copy only if the last weight read was WEIGHT_I(j). The core
+  // clears its weights one clk edge late, so both parts read as zero while STATUS shows
+  // CORE_RESET.
   logic        weight_read;
   logic        weight_q_read;
   logic [3:0]  weight_index;
@@ -207,8 +225,8 @@ module dpd_axi_regs #(
   assign weight_read   = read_pending && read_word[5];
   assign weight_q_read = read_word[0];
   assign weight_index  = read_word[4:1];
-  assign weight_i      = weights[64*weight_index +: 32];
-  assign weight_q      = weights[64*weight_index+32 +: 32];
+  assign weight_i      = status[0] ? 32'd0 : weights[64*weight_index +: 32];
+  assign weight_q      = status[0] ? 32'd0 : weights[64*weight_index+32 +: 32];
   assign q_hold_hit    = q_hold_valid && q_hold_index == weight_index;
 
   always_ff @(posedge cfg_clk) begin

@@ -1,6 +1,6 @@
 // Output buffer. It holds four separated words: the one presented on sep_valid and sep_data,
-// which are registers, and three queued behind it. A word from the engine goes straight to the
-// output register when that is free and the queue is empty, else into the queue. The engine
+// which come from registers, and three queued behind it. A word from the engine goes straight to
+// the output register when that is free and the queue is empty, else into the queue. The engine
 // keeps a credit for every word held here or in its pipeline, and gets one back through
 // word_taken in the cycle after a word leaves at the port.
 module dpd_output_buffer (
@@ -21,6 +21,7 @@ module dpd_output_buffer (
   logic [1:0]   read_index;
   logic [1:0]   queue_count;
 
+  logic         output_valid;
   logic         queue_empty;
   logic         output_free;
   logic         push;
@@ -28,7 +29,7 @@ module dpd_output_buffer (
 
   // sep_ready reaches only the load enables below, never an output
   assign queue_empty = queue_count == 2'd0;
-  assign output_free = !sep_valid || sep_ready;
+  assign output_free = !output_valid || sep_ready;
   assign pop         = output_free && !queue_empty;
   assign push        = word_valid && !(output_free && queue_empty);
 
@@ -64,11 +65,15 @@ module dpd_output_buffer (
   // Output register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sep_valid <= 1'b0;
+      output_valid <= 1'b0;
     end else if (output_free) begin
-      sep_valid <= word_valid || !queue_empty;
+      output_valid <= word_valid || !queue_empty;
     end
   end
+
+  // The register clears only at the edge after the reset asserts, so the reset also masks the
+  // port. Otherwise a word could be taken at the edge at which the buffer resets.
+  assign sep_valid = output_valid && rst_n;
 
   always_ff @(posedge clk) begin
     if (output_free && !queue_empty) begin

@@ -61,18 +61,20 @@ module dpd_status (
     end
   end
 
-  assign status = {
+  // The fields clear only at the edge after the reset asserts. The word is forced to its reset
+  // value while the reset is low, so that no read shows CORE_RESET beside stale fields.
+  assign status = !rst_n ? 32'h0000_0009 : {
     starts_accepted,
     blocks_done,
     2'b00,
     sticky,
     2'b00,
-    start_ready && rst_n,
+    start_ready,
     p_valid,
     weights_stable,
     engine_busy,
     capture_busy,
-    !rst_n
+    1'b0
   };
 
 endmodule

@@ -129,15 +129,10 @@ module axi_regs_tb;
     clear_before = clear_pulse;
   end
 
-  // Ready and valid outputs stay low from the first reset edge on
-  logic in_reset = 1'b1;
-
+  // Ready and valid outputs stay low in every cycle with the reset low, the first one included,
+  // so that no handshake completes at an edge at which the bank resets
   always @(posedge clk) begin
-    in_reset <= !rst_n;
-  end
-
-  always @(negedge clk) begin
-    if (in_reset && (awready || wready || arready || bvalid || rvalid)) begin
+    if (!rst_n && (awready || wready || arready || bvalid || rvalid)) begin
       fail("handshake output high in reset");
     end
   end
@@ -451,6 +446,17 @@ module axi_regs_tb;
     new_weights();
     expect_read(8'hA4, weight_q(4), OKAY);
 
+    // Weights read as zero while STATUS shows CORE_RESET. The copy made before it is kept.
+    expect_read(8'hA8, weight_i(5), OKAY);
+    held_q = weight_q(5);
+    status = 32'h0000_0009;
+    expect_read(8'hAC, held_q, OKAY);
+    expect_read(8'hB0, 32'd0, OKAY);
+    expect_read(8'hB4, 32'd0, OKAY);
+    expect_read(8'hBC, 32'd0, OKAY);
+    status = 32'h0000_0000;
+    expect_read(8'hBC, weight_q(7), OKAY);
+
     // Weight changing in the cycle of the I read
     for (int trial = 0; trial < 40; trial++) begin
       int index;
@@ -531,6 +537,76 @@ module axi_regs_tb;
     bready = 1'b0;
     rst_n = 1'b1;
     starts = start_count;
+
+    // Transfers offered in the first cycle of a reset are not taken
+    @(negedge clk);
+    if (!awready || !wready || !arready) begin
+      fail("bank not idle before the reset");
+    end
+    rst_n   = 1'b0;
+    awvalid = 1'b1;
+    awaddr  = 8'h04;
+    wvalid  = 1'b1;
+    wdata   = 32'h0000_0001;
+    wstrb   = 4'b0001;
+    arvalid = 1'b1;
+    araddr  = 8'h00;
+    #0.1;
+    if (awready || wready || arready) begin
+      fail("ready high in the first cycle of a reset");
+    end
+    @(negedge clk);
+    awvalid = 1'b0;
+    wvalid  = 1'b0;
+    arvalid = 1'b0;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    bready = 1'b1;
+    rready = 1'b1;
+    repeat (6) @(negedge clk);
+    if (bvalid || rvalid) begin
+      fail("response to a transfer offered in reset");
+    end
+    bready = 1'b0;
+    rready = 1'b0;
+    expect_settings(1'b0, 12'd0, 4'd8);
+
+    // A response waiting when the reset asserts is withdrawn at once
+    fork
+      write_order(8'h04, 32'h0000_0001, 4'b0001, 0, response);
+      begin
+        wait (bvalid);
+        @(negedge clk);
+        rst_n = 1'b0;
+        #0.1;
+        if (bvalid) begin
+          fail("write response valid in the first cycle of a reset");
+        end
+      end
+    join_any
+    repeat (4) @(negedge clk);
+    disable fork;
+    bready = 1'b0;
+    rst_n = 1'b1;
+    repeat (2) @(negedge clk);
+    fork
+      read(8'h08, data, response);
+      begin
+        wait (rvalid);
+        @(negedge clk);
+        rst_n = 1'b0;
+        #0.1;
+        if (rvalid) begin
+          fail("read data valid in the first cycle of a reset");
+        end
+      end
+    join_any
+    repeat (4) @(negedge clk);
+    disable fork;
+    arvalid = 1'b0;
+    rready = 1'b0;
+    rst_n = 1'b1;
+    repeat (2) @(negedge clk);
 
     // Transfers that begin in the first cycle after a reset
     reset_bank(4);

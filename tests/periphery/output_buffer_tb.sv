@@ -105,6 +105,9 @@ module output_buffer_tb;
     if (rst_n && credits > 4) begin
       fail("more than four credits");
     end
+    if (!rst_n && sep_valid) begin
+      fail("sep_valid high in reset");
+    end
   end
 
   // sep_ready moves mid-cycle; the outputs must not follow it before the next edge
@@ -139,13 +142,21 @@ module output_buffer_tb;
     end
   endtask
 
+  // The reset meets a word that waits on sep_valid with sep_ready high, which the port must not
+  // give away at the edge at which the buffer resets
   task automatic core_reset;
     @(negedge clk);
-    rst_n = 1'b0;
-    repeat (4) @(negedge clk);
-    if (sep_valid) begin
-      fail("sep_valid high in reset");
+    set_ready(1'b0);
+    while (!sep_valid) begin
+      @(negedge clk);
     end
+    rst_n = 1'b0;
+    sep_ready = 1'b1;
+    #0.2;
+    if (sep_valid) begin
+      fail("sep_valid high in the first cycle of the reset");
+    end
+    repeat (4) @(negedge clk);
     expected = issued;
     rst_n = 1'b1;
   endtask

@@ -227,6 +227,38 @@ module separator_smoke_tb;
     end
   end
 
+  // Reset state at the ports
+  // Each domain is in reset from the second edge of its own clock that samples its reset pin
+  // low to the second edge that samples it high. In every cycle in between, sep_valid is low
+  // and STATUS reads CORE_RESET and WEIGHTS_STABLE only, or the AXI4-Lite readies and response
+  // valids are low.
+  logic [1:0] core_pin_low = 2'b00;
+  logic [1:0] cfg_pin_low  = 2'b00;
+  int         core_reset_cycles = 0;
+  int         cfg_reset_cycles = 0;
+
+  always @(posedge clk) begin
+    if (core_pin_low[1]) begin
+      core_reset_cycles++;
+      if (sep_valid !== 1'b0 || dut.status !== 32'h0000_0009) begin
+        fail($sformatf("core reset cycle with sep_valid %b and STATUS 0x%08h", sep_valid,
+                       dut.status));
+      end
+    end
+    core_pin_low <= {core_pin_low[0], !rst_n};
+  end
+
+  always @(posedge cfg_clk) begin
+    if (cfg_pin_low[1]) begin
+      cfg_reset_cycles++;
+      if ({awready, wready, arready, bvalid, rvalid} !== 5'd0) begin
+        fail($sformatf("configuration reset cycle with ready and valid outputs %b",
+                       {awready, wready, arready, bvalid, rvalid}));
+      end
+    end
+    cfg_pin_low <= {cfg_pin_low[0], !cfg_rst_n};
+  end
+
   // Start a block with the streams held off until the capture is armed, so that the window
   // opens on the first sample after the streams resume
   task automatic run_block(output int window_cycle, output logic [255:0] x_prev);
@@ -348,13 +380,17 @@ module separator_smoke_tb;
       fail("DELAY not reset by the configuration reset");
     end
 
-    // Core reset in mid-separation
+    // Core reset in mid-separation, with a word waiting and sep_ready high from the first cycle
+    // of the reset on
     lag = 0;
     run_block(window, x_prev);
     repeat (700) @(negedge clk);
+    ready_percent = 0;
     wait (sep_valid);
     @(negedge clk);
     rst_n = 1'b0;
+    repeat (2) @(posedge clk);
+    ready_percent = 100;
     repeat (4) @(negedge clk);
     expected_words.delete();
     read_status(status);
@@ -366,6 +402,7 @@ module separator_smoke_tb;
       fail("sep_valid high in reset");
     end
     rst_n = 1'b1;
+    ready_percent = 70;
     reset_end_cycle = cycle + 2;
     repeat (4) @(negedge clk);
     read_status(status);
@@ -380,7 +417,8 @@ module separator_smoke_tb;
     expect_block(window, x_prev);
     wait_idle();
 
-    $display("separator smoke: %0d words checked", received);
+    $display("separator smoke: %0d words checked, %0d core and %0d configuration reset cycles",
+             received, core_reset_cycles, cfg_reset_cycles);
     if (received < 5 * 256 || expected_words.size() != 0) begin
       fail("words missing");
     end
