@@ -67,7 +67,7 @@
       "+test=cfg_reset +seed=8",
       "+test=start_sweep +seed=9",
       "+test=extremes +seed=10",
-      "+test=saturation +seed=11",
+      "+test=zero_stretch +seed=11",
       "+test=overflow +seed=12"
     ]
   },

@@ -4,6 +4,7 @@ package dpd_reference_pkg;
 
   localparam longint ONE = 64'sd1;
   localparam longint HUGE = ONE <<< 61;
+  localparam int DELTA_EXPONENT = -21;
 
   function automatic longint magnitude(input longint x);
     return (x < 0) ? -x : x;
@@ -75,9 +76,12 @@ package dpd_reference_pkg;
     bit from_delta;
     bit p_valid;
     bit spread;
+    bit grown;
+    int grown_exponent;
     bit damaged;
     bit damaged_at_start;
     bit spread_at_start;
+    bit grown_at_start;
 
     longint w_i[16];
     longint w_q[16];
@@ -114,11 +118,13 @@ package dpd_reference_pkg;
           mat_i[i][j] = 0;
           mat_q[i][j] = 0;
         end
-      exponent = -21;
+      exponent = DELTA_EXPONENT;
       shift = 0;
       from_delta = 1;
       p_valid = 0;
       spread = 0;
+      grown = 0;
+      grown_exponent = DELTA_EXPONENT;
       damaged = 0;
       flag_exponent = 0;
       flag_denominator = 0;
@@ -129,8 +135,9 @@ package dpd_reference_pkg;
     // keep-P decision at a block's first update, 1 when P is kept
     function bit begin_block(input bit keep);
       bit kept;
-      kept = keep && p_valid && !spread && !damaged;
+      kept = keep && p_valid && !spread && !grown && !damaged;
       spread_at_start = spread;
+      grown_at_start = grown;
       damaged_at_start = damaged;
       p_valid = 0;
       damaged = 0;
@@ -250,7 +257,7 @@ package dpd_reference_pkg;
 
       // renormalized reads and 20-bit operands
       s_cur = from_delta ? 0 : shift;
-      e_cur = from_delta ? -21 : exponent;
+      e_cur = from_delta ? DELTA_EXPONENT : exponent;
       e_upd = e_cur - s_cur;
       operands(mp_i, mp_q, op_i, op_q);
       from_delta = 0;
@@ -387,6 +394,11 @@ package dpd_reference_pkg;
       // shift and exponent of the next update
       s_req = (nmax == 0) ? 0 : 29 - msb(nmax);
       e_next = e_upd - s_req;
+
+      // Judged before the exponent's clamp. An exponent above delta's means that the largest
+      // entry has reached twice delta.
+      grown_exponent = e_next;
+      grown = e_next > DELTA_EXPONENT;
       if (e_next > 127) begin
         e_next = 127;
         flag_exponent = 1;

@@ -206,6 +206,8 @@ module dpd_separator_tb;
   bit blk_modeled[MAXB];
   bit blk_restart[MAXB];
   bit blk_spread[MAXB];
+  bit blk_grown[MAXB];
+  int blk_end_exponent[MAXB];
   bit blk_damaged[MAXB];
   longint blk_last_shown[MAXB];
   bit blk_last_direct[MAXB];
@@ -293,6 +295,8 @@ module dpd_separator_tb;
       blk_modeled[b] = 0;
       blk_restart[b] = 0;
       blk_spread[b] = 0;
+      blk_grown[b] = 0;
+      blk_end_exponent[b] = 0;
       blk_damaged[b] = 0;
       blk_last_shown[b] = INF;
       blk_last_direct[b] = 0;
@@ -739,6 +743,7 @@ module dpd_separator_tb;
   longint gain_i[16];
   longint gain_q[16];
   int noise = 4;
+  bit disc = 0;
 
   // stream state
   bit hist_v[HISTORY];
@@ -800,8 +805,10 @@ module dpd_separator_tb;
         xi = (xi > 32767) ? 32767 : (xi < -32767) ? -32767 : xi;
         xq = (xq > 32767) ? 32767 : (xq < -32767) ? -32767 : xq;
       end else begin
-        xi = sample_value(a);
-        xq = sample_value(a);
+        do begin
+          xi = sample_value(a);
+          xq = sample_value(a);
+        end while (disc && xi * xi + xq * xq > longint'(a) * a);
       end
       x[32 * c +: 16] = xi[15:0];
       x[32 * c + 16 +: 16] = xq[15:0];
@@ -1033,14 +1040,14 @@ module dpd_separator_tb;
     return x;
   endfunction
 
-  // Plans block b, which keeps the matrix that one all-zero block grew from delta I. Full-scale
-  // samples leave that matrix indefinite about twenty updates in, after which most denominators
-  // are clamped (Ed = 0) and t = E' - 6 + 2 sp. From the first clamp on we halve candidate
-  // samples, which lowers sp, until overflow_terms finds a term, in two updates.
+  // Plans block b from delta I. Its first samples are zero, which grows P evenly, and full-scale
+  // samples then leave the grown matrix indefinite within a few updates, after which most
+  // denominators are clamped (Ed = 0) and t = E' - 6 + 2 sp. From the first clamp on we halve
+  // candidate samples, which lowers sp, until overflow_terms finds a term, in two updates.
   localparam int OVERFLOW_PLANS = 2;
   int overflow_plan[$];
 
-  task automatic plan_overflow(input int b, input int m);
+  task automatic plan_overflow(input int b, input int m, input int zeros);
     longint ui[16];
     longint uq[16];
     logic [255:0] x;
@@ -1056,7 +1063,7 @@ module dpd_separator_tb;
     xp = '0;
     clamped = 0;
     for (int n = 0; n < n256; n++) begin
-      x = full_scale_sample();
+      x = (n < zeros) ? '0 : full_scale_sample();
       found = 0;
       if (clamped && overflow_plan.size() < OVERFLOW_PLANS) begin
         for (int k = 0; k < 8 && !found; k++) begin
@@ -1098,6 +1105,7 @@ module dpd_separator_tb;
     kept = model.begin_block(blk_keep[b]);
     blk_restart[b] = blk_keep[b] && !kept;
     blk_spread[b] = model.spread_at_start;
+    blk_grown[b] = model.grown_at_start;
     blk_damaged[b] = model.damaged_at_start;
     xp = blk_xm1[b];
     for (int n = 0; n < n256; n++) begin
@@ -1116,6 +1124,7 @@ module dpd_separator_tb;
       xp = blk_x[b][n];
     end
     model.end_block();
+    blk_end_exponent[b] = model.grown_exponent;
     blk_sp_low[b] = model.sp_low;
     blk_t_low[b] = model.t_low;
     blk_t_high[b] = model.t_high;
@@ -1194,6 +1203,14 @@ module dpd_separator_tb;
   // separated output, sep_ready and the checks of every word
   int ready_mode = 0;
   int ready_percent = 100;
+  longint ready_from = 0;
+
+  // sep_valid and sep_ready of 32 cycles from trace_from, one row per core reset
+  localparam int TRACE_ROWS = 16;
+  longint trace_from = -1;
+  int trace_row = 0;
+  bit trace_valid[TRACE_ROWS][32];
+  bit trace_ready[TRACE_ROWS][32];
   int out_block = 0;
   int out_word = 0;
   bit prev_valid = 0;
@@ -1217,7 +1234,7 @@ module dpd_separator_tb;
     longint earliest;
     longint latest;
     e = epoch_now();
-    if (t < core_fall[e] + 3)
+    if (t <= core_fall[e])
       return;
     if (t <= core_rise[e] + 2) begin
       if (sv !== 1'b0)
@@ -1292,9 +1309,14 @@ module dpd_separator_tb;
     case (ready_mode)
       0: rdy = 1;
       1: rdy = pick(R_READY, 100) < ready_percent;
-      default: rdy = 0;
+      2: rdy = 0;
+      default: rdy = cyc >= ready_from;
     endcase
     sep_ready = rdy;
+    if (trace_from >= 0 && cyc >= trace_from && cyc < trace_from + 32) begin
+      trace_valid[trace_row][cyc - trace_from] = (sv === 1'b1);
+      trace_ready[trace_row][cyc - trace_from] = rdy;
+    end
     check_output(cyc, sv, sd, rdy);
     prev_valid = (sv === 1'b1);
     prev_ready = rdy;
@@ -1324,6 +1346,13 @@ module dpd_separator_tb;
     return 0;
   endfunction
 
+  // Two flops synchronize cfg_rst_n, so the bank is in reset in the cfg_clk cycles from the
+  // second edge that samples the pin low to the first that samples it high. The clk edges from
+  // cfgr_fall + 4 to cfgr_rise + 2 sample those cycles.
+  function automatic bit in_bank_reset(input int k, input longint edge_t);
+    return edge_t >= cfgr_fall[k] + 4 && edge_t <= ladd(cfgr_rise[k], 2);
+  endfunction
+
   bit mon_b_hold = 0;
   bit mon_r_hold = 0;
   logic [1:0] mon_bresp = '0;
@@ -1335,9 +1364,11 @@ module dpd_separator_tb;
     if (cfg_clk == 1'b0 && cyc > 0) begin
       e = cyc + 1;
       for (int k = 0; k < cfgr_fall.size(); k++)
-        if (e >= cfgr_fall[k] + 6 && e <= cfgr_rise[k]
-            && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
-          fail("an AXI4-Lite ready is high during the configuration reset");
+        if (in_bank_reset(k, e)
+            && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0
+                || s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
+          fail($sformatf("an AXI4-Lite ready or response valid is high at edge %0d, %0d clk edges after the first cfg_clk edge that sampled cfg_rst_n low, with the register bank in reset",
+                         e, e - cfgr_fall[k]));
       if (in_cfg_reset_zone(e, 2, 8)) begin
         mon_b_hold = 0;
         mon_r_hold = 0;
@@ -1778,10 +1809,70 @@ module dpd_separator_tb;
     end
   end
 
+  // STATUS reads back to back, with ARVALID and RREADY held high throughout
+  int train_reads = 0;
+  longint train_t_ar[$];
+  longint train_t_r[$];
+  logic [31:0] train_data[$];
+
+  task automatic status_train(output bit ok);
+    int taken;
+    int answered;
+    int n;
+    ok = 0;
+    taken = 0;
+    answered = 0;
+    n = 0;
+    train_t_ar.delete();
+    train_t_r.delete();
+    train_data.delete();
+    while (answered < train_reads) begin
+      cfg_drive_point();
+      s_axi_arvalid = taken < train_reads;
+      s_axi_araddr = A_STATUS;
+      s_axi_rready = 1;
+      cfg_sample_point();
+      if (s_axi_rvalid === 1'b1) begin
+        if (answered >= taken)
+          fail("STATUS train: read data with no read taken");
+        else if (s_axi_rresp !== OKAY)
+          fail($sformatf("STATUS train: read answered %b", s_axi_rresp));
+        train_data.push_back(s_axi_rdata);
+        train_t_r.push_back(cyc + 1);
+        answered++;
+      end
+      if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+        train_t_ar.push_back(cyc + 1);
+        rd_expect_r = 1;
+        taken++;
+      end
+      n++;
+      if (n > 8 * train_reads + 100) begin
+        fail("STATUS train: reads not completed");
+        s_axi_arvalid = 0;
+        return;
+      end
+    end
+    cfg_drive_point();
+    s_axi_arvalid = 0;
+    s_axi_rready = 0;
+    ok = 1;
+  endtask
+
   initial begin : read_channel
+    bit ok;
     forever begin
       while (!rd_request)
         @(negedge clk);
+      if (train_reads > 0) begin
+        status_train(ok);
+        if (ok)
+          foreach (train_data[k])
+            check_read(A_STATUS, train_data[k], OKAY, train_t_ar[k], train_t_r[k]);
+        train_reads = 0;
+        rd_request = 0;
+        continue;
+      end
       if (rd_pair)
         read_pair_transfer(rd_ar_wait, rd_ok);
       else
@@ -1858,6 +1949,13 @@ module dpd_separator_tb;
     post_read(addr, ar_wait, r_wait, 1);
     data = rd_data;
     t_r = rd_t_r;
+  endtask
+
+  task automatic read_train(input int reads);
+    train_reads = reads;
+    rd_request = 1;
+    while (rd_request)
+      @(negedge clk);
   endtask
 
   task automatic reg_read(input logic [7:0] addr);
@@ -2104,6 +2202,7 @@ module dpd_separator_tb;
     zero_from = 256;
     zero_to = 256;
     noise = 4;
+    disc = 0;
     // Chains 0 and 1 are nearly equal and cancel at the receiver, so that a
     // separated output passes full scale. Chain 7 is weak behind a gain of 12,
     // beyond the weights' range of 8.
@@ -2128,9 +2227,9 @@ module dpd_separator_tb;
       for (int k = 0; k < 4; k++)
         if (blk_flag[b][n][k])
           f[k]++;
-    $display("block %0d: m %0d D %0d keep %0d restart %0d (spread %0d, damaged %0d), pi shift from %0d, pass B t %0d to %0d, updates with exponent %0d denominator %0d matrix %0d weight %0d saturated",
-             b, blk_m[b], blk_d[b], blk_keep[b], blk_restart[b], blk_spread[b], blk_damaged[b], blk_sp_low[b],
-             blk_t_low[b], blk_t_high[b], f[0], f[1], f[2], f[3]);
+    $display("block %0d: m %0d D %0d keep %0d restart %0d (spread %0d, grown %0d, damaged %0d), pi shift from %0d, pass B t %0d to %0d, updates with exponent %0d denominator %0d matrix %0d weight %0d saturated, next exponent %0d",
+             b, blk_m[b], blk_d[b], blk_keep[b], blk_restart[b], blk_spread[b], blk_grown[b], blk_damaged[b], blk_sp_low[b],
+             blk_t_low[b], blk_t_high[b], f[0], f[1], f[2], f[3], blk_end_exponent[b]);
   endfunction
 
   // both resets at their minimum length, then an access in the first cycle after
@@ -2296,20 +2395,24 @@ module dpd_separator_tb;
     end
   endtask
 
+  // One chain silent at m = 12. Its diagonal grows only 1.06 times a block, so the matrix
+  // never reaches twice delta here, and the restarts come from the spread rule alone. At
+  // 8600 LSB the ratio of the largest to the smallest diagonal passes 2^12 in the second
+  // block and not in the first (7600 to 9600 LSB do the same).
   task automatic run_keep_p();
     int b[3];
     set_channel(0);
     silent = 8'h08;
-    amp_before = 1036;
-    amp_after = 1036;
+    amp_before = 8600;
+    amp_after = 8600;
     ready_mode = 1;
     ready_percent = 60;
-    configure(6, 6, 1);
+    configure(12, 6, 1);
     ref_hold = 0;
     for (int k = 0; k < 3; k++) begin
       // the kept block ends at three LSB, so that pi needs a left shift
-      step_at = (k == 1) ? 128 : 256;
-      amp_after = (k == 1) ? 3 : 1036;
+      step_at = (k == 1) ? 192 : 256;
+      amp_after = (k == 1) ? 3 : 8600;
       start_block(b[k], 1);
       wait_capture(b[k]);
       if (k > 0)
@@ -2328,11 +2431,16 @@ module dpd_separator_tb;
       print_model(b[k]);
     if (!(blk_restart[b[0]] && !blk_restart[b[1]] && blk_restart[b[2]]))
       fail("stimulus: the silent chain did not give the restart pattern 1, 0, 1");
+    if (!blk_spread[b[2]] || blk_grown[b[2]])
+      fail("stimulus: the third block did not restart on the spread rule alone");
+    if (blk_sp_low[b[1]] >= 0)
+      fail("stimulus: the kept block's pi needed no left shift");
   endtask
 
-  // Two all-zero blocks grow a kept matrix evenly, so that it is kept. A block at
-  // full scale then meets it with a large denominator, and its second half at one
-  // to three LSB runs pass B with a large right shift.
+  // Each all-zero block grows delta I evenly past twice delta, so the next block starts from
+  // delta I again. The third block grows P 7.3 times through 128 zero samples, then meets it
+  // at full scale, which clamps its denominators and saturates its matrix and weights, and
+  // ends at one to three LSB, which runs pass B with a large right shift.
   task automatic run_extremes();
     int b[3];
     set_channel(0);
@@ -2345,9 +2453,11 @@ module dpd_separator_tb;
     ref_hold = 0;
     for (int k = 0; k < 3; k++) begin
       if (k == 2) begin
+        zero_from = 0;
+        zero_to = 128;
         amp_before = 32767;
         amp_after = 3;
-        step_at = 128;
+        step_at = 224;
         noise = 1;
       end
       start_block(b[k], 1);
@@ -2364,66 +2474,97 @@ module dpd_separator_tb;
     reg_read(A_STATUS);
     for (int k = 0; k < 3; k++)
       print_model(b[k]);
-    if (!(blk_restart[b[0]] && !blk_restart[b[1]] && !blk_restart[b[2]]))
-      fail("stimulus: the all-zero blocks did not give the restart pattern 1, 0, 0");
+    if (!(blk_restart[b[0]] && blk_restart[b[1]] && blk_grown[b[1]] && blk_restart[b[2]] && blk_grown[b[2]]))
+      fail("stimulus: the all-zero blocks did not restart P at twice delta");
+    begin
+      int flags[4];
+      flags = '{0, 0, 0, 0};
+      for (int n = 0; n < n256; n++)
+        for (int f = 0; f < 4; f++)
+          if (blk_flag[b[2]][n][f])
+            flags[f]++;
+      if (flags[1] == 0 || flags[2] == 0 || flags[3] == 0)
+        fail("stimulus: the third block did not clamp its denominator and saturate its matrix and weights");
+    end
   endtask
 
-  // A kept matrix grows evenly through 27 all-zero blocks at m = 6. Its exponent reaches
-  // the top of its range early in the last of them, and its entries saturate later, while
-  // the matrix stays even and so never spread. The next block asks to keep P and must start
-  // from delta I on the saturation alone; the block after it keeps P again.
-  localparam int ZERO_BLOCKS = 27;
+  // Kept matrices through all-zero stretches at m = 6, with KEEP_P set. A zero block grows a
+  // kept matrix 52.9 times (5.7 in the exponent). From a block at 0.708 of full scale the next
+  // exponent is -33, so three zero blocks take it past delta's -21, and the block after them
+  // starts from delta I. The two lower levels put the exponent after one zero block at -21 and
+  // -20, on either side of the limit, so that the block after the first keeps P and the block
+  // after the second does not. Each level block follows a zero block, because an earlier
+  // full-level block would still shape its matrix. STATUS is read and cleared between each
+  // block's last update and the next block's first, so that every read shows one block's
+  // P_RESTARTED and flags.
+  localparam int STRETCH_BLOCKS = 12;
 
-  task automatic run_saturation();
-    int b[ZERO_BLOCKS + 2];
-    int saturated;
+  task automatic stretch_status(input int b, input bit zero, input bit restart);
+    logic [31:0] data;
+    longint t_r;
+    while (blk_first[b] == INF)
+      @(negedge clk);
+    reg_read_timed(A_STATUS, 0, 0, data, t_r);
+    if (data[13] !== restart)
+      fail($sformatf("block %0d: STATUS.P_RESTARTED %0d after its updates, expected %0d", b, data[13], restart));
+    if (data[10] !== 1'b0 || data[12] !== 1'b0)
+      fail($sformatf("block %0d: STATUS %h after its updates, with DENOMINATOR_CLAMPED or WEIGHT_SATURATED set", b, data));
+    if (!zero && data[12:9] !== 4'd0)
+      fail($sformatf("block %0d with samples: STATUS %h after its updates, with a saturation flag set", b, data));
+    reg_write(A_COMMAND, 32'h2);
+  endtask
+
+  task automatic run_zero_stretch();
+    int b[STRETCH_BLOCKS];
+    int level[STRETCH_BLOCKS] = '{23199, 0, 0, 0, 23199, 23199, 0, 2500, 0, 1700, 0, 23199};
+    bit restart[STRETCH_BLOCKS] = '{1, 0, 0, 0, 1, 0, 0, 0, 0, 0, 0, 1};
     set_channel(0);
-    amp_before = 0;
-    amp_after = 0;
-    noise = 0;
+    disc = 1;
     ready_mode = 0;
-    configure(6, 1, 1);
+    configure(6, 0, 1);
     ref_hold = 0;
-    for (int k = 0; k < ZERO_BLOCKS + 2; k++) begin
-      if (k == ZERO_BLOCKS) begin
-        amp_before = 16384;
-        amp_after = 16384;
-        noise = 4;
-      end
+    for (int k = 0; k < STRETCH_BLOCKS; k++) begin
+      amp_before = level[k];
+      amp_after = level[k];
+      noise = (level[k] == 0) ? 0 : 4;
       start_block(b[k], 1);
       wait_capture(b[k]);
-      if (k > 0)
-        busy_until_words(b[k - 1], 256, 4'b0001, 20000, 30000);
-      if (k == ZERO_BLOCKS) begin
-        reg_read(A_STATUS);
-        reg_write(A_COMMAND, 32'h2);
-        wait_cycles(40);
-        reg_read(A_STATUS);
+      if (k > 0) begin
+        stretch_status(b[k - 1], level[k - 1] == 0, restart[k - 1]);
+        wait_words(b[k - 1], 256);
       end
     end
-    busy_until_words(b[ZERO_BLOCKS + 1], 200, 4'b0101, 2000, 5000);
-    poll_last_word(b[ZERO_BLOCKS + 1]);
-    wait_words(b[ZERO_BLOCKS + 1], 256);
+    stretch_status(b[STRETCH_BLOCKS - 1], 0, restart[STRETCH_BLOCKS - 1]);
+    poll_last_word(b[STRETCH_BLOCKS - 1]);
+    wait_words(b[STRETCH_BLOCKS - 1], 256);
     reg_read(A_STATUS);
-    for (int k = ZERO_BLOCKS - 2; k < ZERO_BLOCKS + 2; k++)
+    for (int k = 0; k < STRETCH_BLOCKS; k++)
       print_model(b[k]);
-    saturated = 0;
-    for (int n = 0; n < n256; n++)
-      if (blk_flag[b[ZERO_BLOCKS - 1]][n][0])
-        saturated++;
-    if (saturated == 0)
-      fail("stimulus: the exponent did not saturate in the last all-zero block");
-    if (!(blk_restart[b[ZERO_BLOCKS]] && !blk_spread[b[ZERO_BLOCKS]] && blk_damaged[b[ZERO_BLOCKS]]))
-      fail("stimulus: the first live block did not restart on the saturation alone");
-    if (blk_restart[b[ZERO_BLOCKS + 1]])
-      fail("stimulus: the block after the restart did not keep P");
+
+    // the reference against the rule
+    for (int k = 0; k < STRETCH_BLOCKS; k++) begin
+      if (blk_restart[b[k]] != restart[k])
+        fail($sformatf("stimulus: block %0d restart %0d in the reference, expected %0d", b[k], blk_restart[b[k]], restart[k]));
+      for (int n = 0; n < n256; n++)
+        if (blk_flag[b[k]][n] != 4'd0) begin
+          fail($sformatf("reference: block %0d set a saturation flag in update %0d", b[k], n));
+          break;
+        end
+    end
+    if (blk_end_exponent[b[3]] <= DELTA_EXPONENT || blk_end_exponent[b[8]] != DELTA_EXPONENT
+        || blk_end_exponent[b[10]] != DELTA_EXPONENT + 1)
+      fail($sformatf("stimulus: next exponents %0d, %0d and %0d after the stretches, expected above %0d, %0d and %0d",
+                     blk_end_exponent[b[3]], blk_end_exponent[b[8]], blk_end_exponent[b[10]],
+                     DELTA_EXPONENT, DELTA_EXPONENT, DELTA_EXPONENT + 1));
   endtask
 
-  // One all-zero block at m = 6 grows delta I evenly by 52.9 times, so the next block keeps it
-  // and meets it at full scale. That block is planned by plan_overflow, with the gains drawn
+  // A block from delta I whose first OVERFLOW_ZEROS samples are zero, which grows P 9.3 times
+  // at m = 6, and the rest at full scale. It is planned by plan_overflow, with the gains drawn
   // from the planning stream and no noise, so that no stimulus depends on the DUT's timing.
+  localparam int OVERFLOW_ZEROS = 144;
+
   task automatic run_overflow();
-    int b[2];
+    int b;
     string list;
     set_channel(0, R_PLAN);
     amp_before = 0;
@@ -2432,30 +2573,27 @@ module dpd_separator_tb;
     ready_mode = 0;
     configure(6, 1, 1);
     ref_hold = 0;
-    start_block(b[0], 1);
-    wait_capture(b[0]);
-    plan_overflow(b[0] + 1, 6);
-    start_block(b[1], 1);
-    wait_capture(b[1]);
+    plan_overflow(0, 6, OVERFLOW_ZEROS);
+    start_block(b, 1);
+    wait_capture(b);
 
-    // both blocks' updates and separations, with room for the start and the pipeline
-    wait_cycles(2 * 256 * (upd + sep_gap) + 1000);
+    // the block's updates and separation, with room for the start and the pipeline
+    wait_cycles(256 * (upd + sep_gap) + 1000);
     weight_sweep();
     reg_read(A_STATUS);
-    print_model(b[0]);
-    print_model(b[1]);
+    print_model(b);
     list = "";
     foreach (overflow_plan[k])
       list = {list, $sformatf(" %0d", overflow_plan[k])};
     $display("block %0d: pass B at t = 12 with a lane 1 Q term in [2^34, 2^35) in %0d updates (%0d terms), planned in updates%s",
-             b[1], blk_overflow_updates[b[1]], blk_overflow_terms[b[1]], list);
-    if (!blk_restart[b[0]] || blk_restart[b[1]])
-      fail("stimulus: the live block did not keep the grown matrix");
+             b, blk_overflow_updates[b], blk_overflow_terms[b], list);
+    if (b != 0 || !blk_restart[b])
+      fail("stimulus: the planned block did not start from delta I");
     if (!same_matrix(model, plan_copy))
       fail("stimulus: the planned block's final matrix differs from its plan");
-    if (overflow_plan.size() < OVERFLOW_PLANS || blk_overflow_updates[b[1]] < OVERFLOW_PLANS)
+    if (overflow_plan.size() < OVERFLOW_PLANS || blk_overflow_updates[b] < OVERFLOW_PLANS)
       fail($sformatf("stimulus: the reference met t = 12 with a lane 1 Q term in [2^34, 2^35) in %0d updates, fewer than %0d",
-                     blk_overflow_updates[b[1]], OVERFLOW_PLANS));
+                     blk_overflow_updates[b], OVERFLOW_PLANS));
   endtask
 
   task automatic run_gapped();
@@ -2758,6 +2896,276 @@ module dpd_separator_tb;
     print_model(b4);
     if (!blk_restart[b2] || !blk_restart[b4])
       fail("stimulus: keep-P blocks after a core reset did not restart in the reference");
+
+    reset_entry_sweep();
+  endtask
+
+  // STATUS reads and the output port around the entry of minimum-length core resets, with f the
+  // first clk edge that samples rst_n low. A train of back-to-back reads shows every sixth
+  // cycle, so f moves by one cycle against the train from reset to reset, and six resets
+  // together show every cycle from f - 3 on. Six resets find a start armed and six a block held
+  // in separation by a low sep_ready, which rises in cycle f so that the port would hand over
+  // any word it shows.
+  localparam int ENTRY_FIRST = -3;
+  localparam int ENTRY_LAST = 12;
+  localparam int ENTRY_PHASES = 6;
+
+  int entry_shown[$];
+  logic [31:0] entry_value[$];
+  int entry_row[$];
+
+  task automatic entry_reset(input int phase, input int row);
+    longint f;
+    cfg_drive_point();
+    f = cyc + 14 + phase;
+    trace_row = row;
+    trace_from = f - 4;
+    fork
+      begin
+        read_train(8);
+        foreach (train_data[n]) begin
+          entry_shown.push_back(int'(train_t_ar[n] + 1 - f));
+          entry_value.push_back(train_data[n]);
+          entry_row.push_back(row);
+        end
+      end
+      begin
+        while (cyc < f - 1)
+          @(negedge clk);
+        ready_from = f;
+        core_reset_pulse(4);
+      end
+    join
+    wait_cycles(40);
+    trace_from = -1;
+  endtask
+
+  function automatic void entry_judge(input string setting, input int first_row, input int rows);
+    int enter;
+    int leave;
+    bit seen[ENTRY_LAST - ENTRY_FIRST + 1];
+    bit first_seen;
+    logic [31:0] first_value;
+    enter = 1000;
+    leave = -1000;
+    foreach (seen[o])
+      seen[o] = 0;
+    foreach (entry_shown[n])
+      if (entry_row[n] >= first_row && entry_row[n] < first_row + rows && entry_value[n][0] === 1'b1) begin
+        if (entry_shown[n] < enter)
+          enter = entry_shown[n];
+        if (entry_shown[n] > leave)
+          leave = entry_shown[n];
+      end
+    if (leave < enter) begin
+      fail($sformatf("core reset entry, %s: no STATUS read showed CORE_RESET", setting));
+      return;
+    end
+    $display("core reset entry, %s: STATUS shows CORE_RESET in cycles f + %0d to f + %0d of a reset sampled low at edges f to f + 3",
+             setting, enter, leave);
+
+    // every read, against the interface's rule
+    foreach (entry_shown[n]) begin
+      int o;
+      logic [31:0] v;
+      if (entry_row[n] < first_row || entry_row[n] >= first_row + rows)
+        continue;
+      o = entry_shown[n];
+      v = entry_value[n];
+      if (o >= ENTRY_FIRST && o <= ENTRY_LAST)
+        seen[o - ENTRY_FIRST] = 1;
+      if (o >= enter && o <= leave) begin
+        if (v !== 32'h0000_0009)
+          fail($sformatf("core reset entry, %s: STATUS showing cycle f + %0d read %h, expected 00000009", setting, o, v));
+      end else if (o > leave) begin
+        if (v !== 32'h0000_0028)
+          fail($sformatf("core reset entry, %s: STATUS showing cycle f + %0d, after the reset, read %h, expected 00000028",
+                         setting, o, v));
+      end
+    end
+
+    // all reads before the reset of one row see the same state
+    for (int row = first_row; row < first_row + rows; row++) begin
+      first_seen = 0;
+      foreach (entry_shown[n])
+        if (entry_row[n] == row && entry_shown[n] < enter) begin
+          if (!first_seen) begin
+            first_value = entry_value[n];
+            first_seen = 1;
+          end else if (entry_value[n] !== first_value)
+            fail($sformatf("core reset entry, %s: STATUS showing cycle f + %0d read %h before the reset, earlier %h",
+                           setting, entry_shown[n], entry_value[n], first_value));
+        end
+    end
+
+    for (int o = ENTRY_FIRST; o <= leave + 2 && o <= ENTRY_LAST; o++)
+      if (!seen[o - ENTRY_FIRST])
+        fail($sformatf("core reset entry, %s: no STATUS read showed cycle f + %0d", setting, o));
+
+    // the output port in every cycle that STATUS shows in reset
+    for (int row = first_row; row < first_row + rows; row++)
+      for (int o = enter; o <= leave; o++)
+        if (trace_valid[row][o + 4]) begin
+          if (trace_ready[row][o + 4])
+            fail($sformatf("core reset entry, %s, reset %0d: a word was taken at edge f + %0d, with sep_valid high in cycle f + %0d, which STATUS shows in reset",
+                           setting, row, o + 1, o));
+          else
+            fail($sformatf("core reset entry, %s, reset %0d: sep_valid high in cycle f + %0d, which STATUS shows in reset",
+                           setting, row, o));
+        end
+  endfunction
+
+  task automatic reset_entry_sweep();
+    int b;
+    int row;
+    ready_mode = 2;
+    ref_hold = 1;
+    row = 0;
+
+    // a start armed
+    for (int phase = 0; phase < ENTRY_PHASES; phase++) begin
+      start_block(b, 0);
+      entry_reset(phase, row);
+      row++;
+    end
+    entry_judge("start armed", 0, ENTRY_PHASES);
+
+    // a block whose words wait on a low sep_ready
+    for (int phase = 0; phase < ENTRY_PHASES; phase++) begin
+      ready_mode = 2;
+      start_block(b, 1);
+      while (blk_first[b] == INF)
+        @(negedge clk);
+      wait_cycles(100);
+      ref_hold = 1;
+      ready_mode = 3;
+      ready_from = INF;
+      entry_reset(phase, row);
+      row++;
+    end
+    entry_judge("words waiting", ENTRY_PHASES, ENTRY_PHASES);
+    for (int row = ENTRY_PHASES; row < 2 * ENTRY_PHASES; row++)
+      for (int c = 0; c < 4; c++)
+        if (!trace_valid[row][c])
+          fail($sformatf("stimulus: no word waited on sep_valid in cycle f - %0d", 4 - c));
+  endtask
+
+  // A master that is not reset offers a write (address and data together) and a read in one
+  // cfg_clk cycle near the entry of a minimum-length configuration reset, and holds them until
+  // they are taken. Edges are counted in clk edges, and cfg_clk rises on every second one.
+  task automatic free_master(input longint offer, input int j);
+    longint aw_t;
+    longint w_t;
+    longint ar_t;
+    int b_count;
+    int r_count;
+    int n;
+    int last;
+    longint e;
+    aw_t = INF;
+    w_t = INF;
+    ar_t = INF;
+    b_count = 0;
+    r_count = 0;
+    while (cyc < offer)
+      @(negedge clk);
+    if (cfg_clk !== 1'b1)
+      fail("testbench: the free master's offer is not at a cfg_clk edge");
+
+    // drive at the start of each cfg_clk cycle, sample just before its end
+    last = 1000;
+    for (n = 0; n < last; n++) begin
+      if (n > 0)
+        cfg_drive_point();
+      s_axi_awvalid = aw_t == INF;
+      s_axi_awaddr = A_COMMAND;
+      s_axi_wvalid = w_t == INF;
+      s_axi_wdata = 32'h0;
+      s_axi_wstrb = 4'hF;
+      s_axi_arvalid = ar_t == INF;
+      s_axi_araddr = A_INFO;
+      s_axi_bready = 1;
+      s_axi_rready = 1;
+      cfg_sample_point();
+      e = cyc + 1;
+      if (s_axi_bvalid === 1'b1) begin
+        b_count++;
+        if (aw_t == INF || w_t == INF)
+          fail($sformatf("free master, offer in cycle k + %0d: write response at edge %0d before the write was taken", j, e));
+        else if (b_count == 1 && s_axi_bresp !== OKAY)
+          fail($sformatf("free master, offer in cycle k + %0d: write answered %b", j, s_axi_bresp));
+      end
+      if (s_axi_rvalid === 1'b1) begin
+        r_count++;
+        if (ar_t == INF)
+          fail($sformatf("free master, offer in cycle k + %0d: read data at edge %0d before the read was taken", j, e));
+        else if (r_count == 1 && (s_axi_rresp !== OKAY || s_axi_rdata !== 32'(lanes)))
+          fail($sformatf("free master, offer in cycle k + %0d: INFO read answered %b with %h", j, s_axi_rresp, s_axi_rdata));
+      end
+      if (s_axi_awvalid && s_axi_awready === 1'b1)
+        aw_t = e;
+      if (s_axi_wvalid && s_axi_wready === 1'b1)
+        w_t = e;
+      if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+        ar_t = e;
+        rd_expect_r = 1;
+      end
+      if (aw_t < INF && w_t < INF && e == lmax(aw_t, w_t))
+        wr_expect_b = 1;
+
+      // watch for a second answer for 16 cfg_clk cycles after the transfers end
+      if (last == 1000 && b_count > 0 && r_count > 0 && cfgr_rise[$] < INF)
+        last = n + 16;
+      if (n > 60 && last == 1000)
+        break;
+    end
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_arvalid = 0;
+    s_axi_bready = 0;
+    s_axi_rready = 0;
+    $display("free master, offer in cfg_clk cycle k + %0d: address, data and read taken at cfg_clk edges k + %0d, %0d and %0d, answered %0d and %0d times (cfg_rst_n sampled low at edges k to k + %0d)",
+             j, (aw_t - cfgr_fall[$]) / 2, (w_t - cfgr_fall[$]) / 2, (ar_t - cfgr_fall[$]) / 2, b_count, r_count,
+             (cfgr_rise[$] - cfgr_fall[$]) / 2 - 1);
+
+    foreach (cfgr_fall[k]) begin
+      if (in_bank_reset(k, aw_t) || in_bank_reset(k, w_t) || in_bank_reset(k, ar_t))
+        fail($sformatf("free master, offer in cycle k + %0d: a transfer was taken at an edge at which the register bank is in reset (address %0d, data %0d, read %0d)",
+                       j, aw_t, w_t, ar_t));
+    end
+    if (aw_t == INF || w_t == INF || ar_t == INF)
+      fail($sformatf("free master, offer in cycle k + %0d: a transfer was never taken (address %0d, data %0d, read %0d)", j, aw_t, w_t, ar_t));
+    // A transfer taken before the bank's reset is in progress when the reset comes, and the
+    // interface lets the reset drop its answer. Every other transfer is answered exactly once.
+    if (aw_t < INF && w_t < INF && (b_count > 1 || (b_count == 0 && lmax(aw_t, w_t) >= cfgr_fall[$] + 4)))
+      fail($sformatf("free master, offer in cycle k + %0d: the write taken at edge %0d (cfg_clk edge k + %0d) was answered %0d times",
+                     j, lmax(aw_t, w_t), (lmax(aw_t, w_t) - cfgr_fall[$]) / 2, b_count));
+    if (ar_t < INF && (r_count > 1 || (r_count == 0 && ar_t >= cfgr_fall[$] + 4)))
+      fail($sformatf("free master, offer in cycle k + %0d: the read taken at edge %0d (cfg_clk edge k + %0d) was answered %0d times",
+                     j, ar_t, (ar_t - cfgr_fall[$]) / 2, r_count));
+  endtask
+
+  // the offer from three cfg_clk cycles before the first edge that samples the pin low to
+  // four after it
+  task automatic free_master_sweep();
+    longint k;
+    for (int j = -3; j <= 4; j++) begin
+      cfg_drive_point();
+      k = cyc + 10;
+      fork
+        begin
+          while (cyc < k - 1)
+            @(negedge clk);
+          cfg_reset_pulse(4);
+        end
+        free_master(k + 2 * j, j);
+      join
+      if (cfgr_fall[$] != k)
+        fail("testbench: the configuration reset is not at the planned edge");
+      wait_cycles(20);
+      reg_read(A_CONTROL);
+      reg_read(A_FORGET);
+    end
   endtask
 
   task automatic run_cfg_reset();
@@ -2821,6 +3229,9 @@ module dpd_separator_tb;
     reg_read(A_STATUS);
     print_model(b0);
     print_model(b1);
+
+    free_master_sweep();
+    reg_read(A_STATUS);
   endtask
 
   // each reset in each cycle of the start transfer
@@ -2989,11 +3400,11 @@ module dpd_separator_tb;
       "keep_p": budget = 3;
       "gapped": budget = 3;
       "registers": budget = 2;
-      "core_reset": budget = 4;
+      "core_reset": budget = 11;
       "cfg_reset": budget = 2;
       "start_sweep": budget = 2;
       "extremes": budget = 3;
-      "saturation": budget = ZERO_BLOCKS + 3;
+      "zero_stretch": budget = STRETCH_BLOCKS + 2;
       "overflow": budget = 3;
       default: begin
         fail($sformatf("unknown test '%s'", test));
@@ -3013,7 +3424,7 @@ module dpd_separator_tb;
       "core_reset": run_core_reset();
       "cfg_reset": run_cfg_reset();
       "extremes": run_extremes();
-      "saturation": run_saturation();
+      "zero_stretch": run_zero_stretch();
       "overflow": run_overflow();
       default: run_start_sweep();
     endcase
