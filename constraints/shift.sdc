@@ -7,8 +7,10 @@ create_clock -name clk -period 5000 [get_ports clk]
 create_clock -name cfg_clk -period 5000 [get_ports cfg_clk]
 
 # Test inputs
-# Shift is on and every clock gate is held open by its test enable.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# Every clock gate is held open by test_mode. scan_en stays free, so that
+# its paths to the scan flops' SE pins are timed against its budget, the
+# fall before a capture edge included.
+set_case_analysis 1 [get_ports test_mode]
 
 source $constraints_dir/common.sdc
 

@@ -5,9 +5,6 @@ read_kit_views {SS FF}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
-# The enables' own paths from their ports stay out of hold, as at
-# sign-off, where both modes hold them constant
-set_false_path -hold -from [get_ports {scan_en test_mode}]
 set_dont_use [concat $dont_use_cells ICG*]
 set_wire_parasitics
 # Clock nets from M5 up, as in the route stage
@@ -56,7 +53,6 @@ extract_routed before
 # FF on rel7's final database where sign-off read -3.1 ps, and the ECO
 # read every hold path at +2.1 ps or more.
 read_sdc $::env(SDC_FILE)
-set_false_path -hold -from [get_ports {scan_en test_mode}]
 set before [timing_summary "extracted, before the ECO"]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_checks -path_delay max -scene SS -group_path_count 10 -format full_clock_expanded \

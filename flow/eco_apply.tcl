@@ -6,9 +6,6 @@ read_kit_views {SS FF}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
-# The enables' own paths from their ports stay out of hold, as at
-# sign-off, where both modes hold them constant
-set_false_path -hold -from [get_ports {scan_en test_mode}]
 set block [ord::get_db_block]
 set out $::env(STAGE_DIR)
 set started [clock seconds]

@@ -112,9 +112,15 @@ proc scan_input_pins {} {
 # gave most of the block's hold buffers to scan links (3,463 on scan
 # inputs and 1,218 behind other hold buffers, of 7,397).
 proc repair_hold_two_pass {margin scan_margin} {
+  # scan_en toggles only in shift mode, where its paths keep over 2 ns of
+  # setup slack (2,233 ps after the tree in trial11). Its setup at the
+  # functional period, which no mode times, would otherwise bar the delay
+  # that its hold needs: trial11's tree stage left -78 ps on it.
+  set_false_path -setup -from [get_ports scan_en]
   set scan_inputs [scan_input_pins]
   set_false_path -hold -to $scan_inputs
   repair_timing -hold -hold_margin $margin -verbose
   unset_path_exceptions -hold -to $scan_inputs
   repair_timing -hold -hold_margin $scan_margin -verbose
+  unset_path_exceptions -setup -from [get_ports scan_en]
 }

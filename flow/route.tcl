@@ -417,11 +417,9 @@ step_done "split of slow high-fanout nets"
 
 # Hold margin: in run rel3 this repair ended at +4.4 ps at FF on the
 # global route's parasitics and extraction then read -10.7 ps, so the
-# margin covers that 15 ps. The enables' own paths from their ports stay
-# out of hold from here on, since both sign-off modes hold them constant;
-# with a 20 ps margin they made most of 9,888 endpoints (scan enable pins).
+# margin covers that 15 ps. The enables are free and their own paths are
+# repaired too, because shift mode times scan_en from its port.
 unset_case_analysis [get_ports {scan_en test_mode}]
-set_false_path -hold -from [get_ports {scan_en test_mode}]
 # Scan inputs with 8 ps (lib.tcl, repair_hold_two_pass)
 repair_hold_two_pass 15 8
 global_route -start_incremental

@@ -1,4 +1,4 @@
-# Vt share, utilization, clock tree targets and the buffers ahead of SRAM inputs
+# Vt share, utilization, clock tree targets, the buffers ahead of SRAM inputs and the test enables in func
 source [file dirname [info script]]/check_setup.tcl
 open_check_database {SS FF}
 set slvt_limit [env_number SLVT_LIMIT 32.0]
@@ -7,6 +7,7 @@ set spread_limit [env_number SPREAD_LIMIT 60.0]
 set insertion_limit [env_number INSERTION_LIMIT 500.0]
 set balance_limit [env_number BALANCE_LIMIT 10.0]
 set tap_lead_range [list [env_number TAP_LEAD_MIN 30.0] [env_number TAP_LEAD_MAX 60.0]]
+set test_enable_margin [env_number TEST_ENABLE_MARGIN 0.0]
 set block [ord::get_db_block]
 
 # Cells by threshold flavour, with taps, fillers and macros left out
@@ -262,6 +263,34 @@ dict for {role inst} [srams_by_role] {
 note [format "  %-10s %6s %9s %8d %6d" total "" "" $total_buffers $total_hold]
 if {$total_hold} {
   fail "$total_hold hold buffers on SRAM inputs, where the clock tap should meet hold"
+}
+
+# Test enables in functional mode
+# The functional constraints hold scan_en and test_mode at 0, and shift
+# mode times scan_en at sign-off. Their functional budgets are read here
+# with both freed, after reading the constraints again, since the tree
+# figures above zeroed cfg_clk's source latency.
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports {scan_en test_mode}]
+note ""
+note "Test enables freed in functional mode, against the functional constraints' port budgets"
+foreach port {scan_en test_mode} {
+  foreach {kind corner} {max SS min FF min SS} {
+    set check [expr {$kind eq "max" ? "setup" : "hold"}]
+    set paths [find_timing_paths -from [get_ports $port] -path_delay $kind -scene $corner -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+      fail "no $check path from $port at $corner"
+      continue
+    }
+    set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    note [format "  %-9s %-5s %-3s slack %7.1f ps at %s" $port $check $corner $slack \
+      [get_full_name [get_property $path endpoint]]]
+    if {$slack < $test_enable_margin} {
+      fail [format "%s %s slack %.1f ps at %s in functional mode, less than %s ps" \
+        $port $check $slack $corner $test_enable_margin]
+    }
+  }
 }
 
 finish_check "design figures"

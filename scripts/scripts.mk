@@ -59,12 +59,14 @@ gain-latency-fault:
 	done
 
 # Each check must fail on a bad input and name it: a stage ceiling of 50 %, a fan-out
-# limit of 1 for every register, an SLVT limit of 1 %, a clock spread limit of 1 ps and a netlist whose s_axi_bvalid
-# comes from a flop that no reset reaches
+# limit of 1 for every register, an SLVT limit of 1 %, a clock spread limit of 1 ps, a
+# test enable margin of 10 ns and a netlist whose s_axi_bvalid comes from a flop that no reset
+# reaches
 OWN_FAULTS := "stage_paths:STAGE_MAX=50:above 50 %" \
   "fanout_slack:FANOUT_LIMIT=1 SLACK_LIMIT=100000:more than 1, on a path" \
   "design_figures:SLVT_LIMIT=1:SLVT share .* more than 1 %" \
-  "design_figures:SPREAD_LIMIT=1:clk spread .* more than 1 ps"
+  "design_figures:SPREAD_LIMIT=1:clk spread .* more than 1 ps" \
+  "design_figures:TEST_ENABLE_MARGIN=10000:scan_en setup slack .* less than 10000 ps"
 own-checks-fault:
 	@mkdir -p $(OWN_DIR)/faults
 	@for entry in $(OWN_FAULTS); do \
