@@ -43,8 +43,14 @@ set_timing_derate -cell_check -late 1.10 $srams
 # (constrained, port_hold, run full-2).
 set clock_gates [get_cells -quiet -filter "ref_name =~ ICG*"]
 set reset_ends [concat [all_registers -data_pins] [get_pins -quiet -of_objects $clock_gates -filter "name == ENA"]]
-set_max_delay [get_property [get_clocks clk] period] -from [get_ports rst_n] -to $reset_ends
+# In test mode each pin also masks the ports of its domain through the
+# bypass (sep_valid, and the AXI4-Lite readies and response valids), so
+# those outputs end the bound too.
+set core_reset_ends [concat $reset_ends [get_ports sep_valid]]
+set config_reset_ends [concat $reset_ends \
+  [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid}]]
+set_max_delay [get_property [get_clocks clk] period] -from [get_ports rst_n] -to $core_reset_ends
 # Same bound for the configuration reset, on its own clock's period.
-set_max_delay [get_property [get_clocks cfg_clk] period] -from [get_ports cfg_rst_n] -to $reset_ends
+set_max_delay [get_property [get_clocks cfg_clk] period] -from [get_ports cfg_rst_n] -to $config_reset_ends
 # An asynchronous input has no hold relation to the synchronizer's clock.
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

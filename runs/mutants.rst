@@ -64,6 +64,11 @@ default draw:
      - 28 of 30
      - 17 of 20
      - 24, 28; 95, 104, 109
+   * - bench of 12554ac (reset entry and keep-P tests, ``zero_stretch``
+       in place of ``saturation``), on the mended RTL
+     - 28 of 30
+     - 17 of 20
+     - 24, 29; 96, 104, 109
 
 Mutant 6 makes ENGINE_BUSY fall eight cycles early and is caught by
 ``workload``::
@@ -197,7 +202,9 @@ Equivalent survivors
        The core reset has cleared the flags anyway.
 
 The sign-off's proof did not replace any of the four, so they count as
-survivors.
+survivors. In the draw on the mended RTL (bench of commit 12554ac) they
+carry the numbers 29 and 96 in place of 28 and 95, with the same change
+(95's line is now rtl/dpd_sequencer.sv:193).
 
 Cost and what went unchecked
 ----------------------------
