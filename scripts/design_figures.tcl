@@ -293,4 +293,22 @@ foreach port {scan_en test_mode} {
   }
 }
 
+# Scan enable in shift mode
+# Sign-off judges these paths. The figures are listed here because the
+# mode's worst slack need not be on them.
+read_sdc [file join [file dirname $::env(SDC_FILE)] shift.sdc]
+note ""
+note "scan_en in shift mode, as sign-off times it"
+foreach {kind corner} {max SS min FF min SS} {
+  set check [expr {$kind eq "max" ? "setup" : "hold"}]
+  set paths [find_timing_paths -from [get_ports scan_en] -path_delay $kind -scene $corner -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    fail "no $check path from scan_en at $corner in shift mode"
+    continue
+  }
+  set path [lindex $paths 0]
+  note [format "  scan_en   %-5s %-3s slack %7.1f ps at %s" $check $corner [get_property $path slack] \
+    [get_full_name [get_property $path endpoint]]]
+}
+
 finish_check "design figures"
