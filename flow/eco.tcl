@@ -497,21 +497,67 @@ dict for {role lead} $tap_leads {
 unset_case_analysis [get_ports {scan_en test_mode}]
 # The same moves with the test enables free: undo the last ones while the
 # hold slack falls below the target and below where it stood
+# A new scan input below the target undoes the last move on the clock
+# path of its launching or capturing flop, or on either flop, and only
+# then the last move. Undoing the last move first took back 54 of 58
+# moves in run rel11 for one scan input that a root buffer's swap had
+# moved, and left setup at -47.9 ps.
+proc clock_ancestry {inst} {
+  set found [list [$inst getName]]
+  set pin [$inst findITerm CLK]
+  while {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    lappend found [$cell getName]
+    set pin [$cell findITerm CLK]
+    if {$pin eq "NULL"} { set pin [$cell findITerm A] }
+  }
+  return $found
+}
+
+proc scan_input_suspects {pins} {
+  set suspects {}
+  foreach pin $pins {
+    set capture [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
+    lappend suspects {*}[clock_ancestry $capture]
+    set path [lindex [find_timing_paths -to [get_pins $pin] -path_delay min -group_path_count 1] 0]
+    if {$path eq ""} continue
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port]} continue
+    set launch [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $start]]]
+    lappend suspects {*}[clock_ancestry $launch]
+  }
+  return [lsort -unique $suspects]
+}
+
 lassign $free_hold_start start_ff start_ss start_scan
 set undone 0
 while {[llength $skew_moves] > 0} {
   lassign [free_hold_state] hold_ff hold_ss scan_inputs
-  set new_scan 0
+  set new_pins {}
   foreach pin $scan_inputs {
-    if {[lsearch -exact $start_scan $pin] < 0} { incr new_scan }
+    if {[lsearch -exact $start_scan $pin] < 0} { lappend new_pins $pin }
   }
+  set new_scan [llength $new_pins]
   if {$hold_ff >= min($hold_target, $start_ff) - 0.01 &&
       $hold_ss >= min($hold_target, $start_ss) - 0.01 && $new_scan == 0} break
-  lassign [lindex $skew_moves end] inst old kind
+  set index [expr {[llength $skew_moves] - 1}]
+  if {$new_scan > 0 && $hold_ff >= min($hold_target, $start_ff) - 0.01 &&
+      $hold_ss >= min($hold_target, $start_ss) - 0.01} {
+    set suspects [scan_input_suspects $new_pins]
+    for {set i [expr {[llength $skew_moves] - 1}]} {$i >= 0} {incr i -1} {
+      if {[lsearch -exact $suspects [[lindex $skew_moves $i 0] getName]] >= 0} {
+        set index $i
+        break
+      }
+    }
+  }
+  lassign [lindex $skew_moves $index] inst old kind
   puts $stream [format "undone with the test enables free (hold %.1f ps FF, %.1f ps SS, %d new scan inputs below target): %s back to %s" \
     $hold_ff $hold_ss $new_scan [$inst getName] [$old getName]]
   $inst swapMaster $old
-  set skew_moves [lrange $skew_moves 0 end-1]
+  set skew_moves [lreplace $skew_moves $index $index]
   incr undone
 }
 close $stream

@@ -52,21 +52,24 @@ step_done "swaps and parasitics"
 set hold_target 2.0
 set setup_reserve 10.0
 set delay_masters {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
-# The step is off unless ECO_DELAY_CELLS is 1. In run rel3 the router
-# left 1,055 markers (shorts on M2 and M3 by the new cells near the south
-# edge) after 64 rounds, so the release run keeps the swaps alone.
-set hold_ends {}
+# Scan inputs get them always, other endpoints only with ECO_DELAY_CELLS
+# set to 1. In run rel3 the router left 1,055 markers (shorts on M2 and M3
+# by the new cells near the south edge) after 64 rounds of delay cells on
+# every endpoint. In run rel11 one scan input (u_combiner.y[0]) kept
+# -4.1 ps after the swaps.
 set delay_cells [expr {[info exists ::env(ECO_DELAY_CELLS)] && $::env(ECO_DELAY_CELLS)}]
-if {$delay_cells} {
-  # The global router watches every change from here on
-  global_route -start_incremental
-  set hold_ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max [expr {$hold_target - 0.001}]]
-}
+set hold_ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+  -slack_max [expr {$hold_target - 0.001}]]
 set endpoints {}
 foreach end $hold_ends {
   set pin [get_property $end endpoint]
-  if {![get_property $pin is_port]} { lappend endpoints [get_full_name $pin] }
+  if {[get_property $pin is_port]} continue
+  if {$delay_cells || [string match */SI [get_full_name $pin]]} { lappend endpoints [get_full_name $pin] }
+}
+set routing [expr {[llength $endpoints] > 0}]
+if {$routing} {
+  # The global router watches every change from here on
+  global_route -start_incremental
 }
 puts "hold: [llength $endpoints] endpoints below $hold_target ps after the swaps"
 
@@ -149,7 +152,7 @@ if {$cells_added > 0} {
     }
   }
 }
-if {$delay_cells} {
+if {$routing} {
   global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
   step_done "global route of the split nets"
 }
