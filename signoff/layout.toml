@@ -2,7 +2,6 @@
 
 # cfg_clk is clk divided by two outside the block, so the two keep a fixed
 # phase and are timed together (the specification, Clocks and resets).
-# Shift mode only shifts the chains and is not searched for crossings.
 related_clocks = [["cfg_clk", "clk"]]
 
 [files]
@@ -41,6 +40,12 @@ scheme = "synchroniser"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "outside pins, each taken by a two-flop synchronizer in its own clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "in test mode the pins bypass their synchronizers and drive the resets directly, so that scan controls them (the specification, Clocks and resets); the tester holds both pins steady while it shifts and captures"
 
 
 [[allow]]
