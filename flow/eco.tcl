@@ -503,6 +503,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # moves in run rel11 for one scan input that a root buffer's swap had
 # moved, and left setup at -47.9 ps.
 proc clock_ancestry {inst} {
+  if {$inst eq "NULL"} { return {} }
   set found [list [$inst getName]]
   set pin [$inst findITerm CLK]
   while {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
@@ -516,17 +517,23 @@ proc clock_ancestry {inst} {
   return $found
 }
 
+# The timer's names escape the brackets that the database's names keep
+proc database_inst {cell} {
+  set name [get_full_name $cell]
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {\\ {}} $name]] }
+  return $inst
+}
+
 proc scan_input_suspects {pins} {
   set suspects {}
   foreach pin $pins {
-    set capture [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
-    lappend suspects {*}[clock_ancestry $capture]
+    lappend suspects {*}[clock_ancestry [database_inst [get_cells -of_objects [get_pins $pin]]]]
     set path [lindex [find_timing_paths -to [get_pins $pin] -path_delay min -group_path_count 1] 0]
     if {$path eq ""} continue
     set start [get_property $path startpoint]
     if {[get_property $start is_port]} continue
-    set launch [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $start]]]
-    lappend suspects {*}[clock_ancestry $launch]
+    lappend suspects {*}[clock_ancestry [database_inst [get_cells -of_objects $start]]]
   }
   return [lsort -unique $suspects]
 }
