@@ -517,12 +517,8 @@ proc clock_ancestry {inst} {
   return $found
 }
 
-# The timer's names escape the brackets that the database's names keep
 proc database_inst {cell} {
-  set name [get_full_name $cell]
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {\\ {}} $name]] }
-  return $inst
+  return [sta::sta_to_db_inst $cell]
 }
 
 proc scan_input_suspects {pins} {
