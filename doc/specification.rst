@@ -322,6 +322,17 @@ sets a saturation flag. The worst weight error is -73 dB, in the
 silent-chain case at m = 6. In the cases with an all-zero stretch it is
 -98 dB or lower.
 
+The keep-P rule judges a matrix at the end of a block, so it does not
+cover a silence that ends part way into a block. A block that starts from
+delta I with its first 130 to 210 samples zero at m = 6, and full-level
+samples after them, grows P within the block past what the operands hold,
+and its first full-level updates clamp the denominator and saturate the
+matrix and weights, with KEEP_P set or clear. The testbench's extremes and
+overflow runs reach the saturation paths this way (128 and 144 zero
+samples), and the reference model showed it in two of four seeds with 210
+zero samples at full level. The limits above are not claimed for such a
+block.
+
 Update schedule
 ---------------
 
@@ -401,8 +412,8 @@ update continue at 176):
      - weights written 164 to 167
    * - 164 to 168
      -
-     - max reduced, s_req and the spread note at 167, exponent and shift
-       at 168
+     - max reduced, s_req and the spread note at 167, exponent, shift
+       and the grown note at 168
    * - 172 to 175
      - reference and feedback read of the next sample at 172
      - matrix banks swap at the end of 175, regressor loaded at the end
@@ -651,7 +662,7 @@ Modes and test
      - scan_en = 0, test_mode = 0
    * - shift
      - both 200 MHz, in phase
-     - scan_en = 1, test_mode = 1
+     - test_mode = 1 (scan_en is timed from its port)
 
 The block is full scan with eight chains. Chains 0 to 6 hold the clk
 registers and chain 7 the cfg_clk registers, and no chain ends on a
