@@ -290,16 +290,18 @@ then starts from delta I and sets P_RESTARTED, as with KEEP_P clear.
 Accuracy
 ~~~~~~~~
 
-The reference model runs the same arithmetic bit-exactly and also in double
-precision. Its test cases run 8 consecutive blocks each at m = 6 and
-m = 12, with KEEP_P set and clear, at full level (-3 dBFS peak) and low
-level (-30 dBFS peak), with a 12 dB level step, a two-block all-zero
-stretch, correlated chains and one silent chain. Further cases keep P
-through an all-zero stretch between one full-level block and two more:
-1, 2, 3, 5 and 29 blocks at m = 6, 14 blocks at m = 8, 56 at m = 10 and
-200 at m = 12. All but the one- and two-block stretches are long
-enough to grow an unexcited P 2^17-fold or more. The feedback is a fixed
-weighted sum of the chains' two taps with a little noise.
+The reference model runs the same arithmetic bit-exactly and also in
+double precision. Its test cases run 8 consecutive blocks each at m = 6 and
+m = 12, with KEEP_P set and clear, on complex Gaussian chains, scaled so
+that the largest I or Q part of the references and of the noise-free
+feedback is -3 dBFS (full level) or -30 dBFS (low level), with a 12 dB
+level step, a two-block all-zero stretch, correlated chains and one silent
+chain. Further cases keep P through an all-zero stretch between one
+full-level block and two more: 1, 2, 3, 5 and 29 blocks at m = 6, 14 blocks at
+m = 8, 56 at m = 10 and 200 at m = 12. All but the one- and two-block
+stretches are long enough to grow an unexcited P 2^17-fold or more. The
+feedback is a fixed weighted sum of the chains' two taps with a little
+noise.
 
 .. list-table::
    :header-rows: 1
