@@ -133,7 +133,7 @@ Modes and constraints
      - ``clk`` 888.889 ps, ``cfg_clk`` 1,777.778 ps
      - ``constraints/func.sdc``
    * - shift
-     - 1, 1
+     - timed from the port, 1
      - both 5,000 ps, in phase
      - ``constraints/shift.sdc``
 
@@ -164,10 +164,25 @@ and output delays at a copy are the budget plus the insertion delay above.
      - ``clk``, and ``cfg_clk``
      - 444.444
      - 2,000
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
      - both
-     - 444.444
+     - held at 0
      - 2,000
+   * - ``test_mode``
+     - both
+     - held at 0
+     - held at 1
+
+The two test enables have no functional budget. Freed in func, they
+miss setup by 459.2 ps (``scan_en``, at a clock gate's test enable, since
+the gates sit near the roots of the trees) and by 797.1 ps (``test_mode``,
+through the reset bypass to ``s_axi_wready``), and ``test_mode`` misses
+hold at FF by 14.1 ps (run rel11, design figures). The top must therefore
+hold both at 0 in func. Shift mode times ``scan_en`` from its port to
+every scan flop, its fall before a capture edge included (run rel11:
+setup +2,187.8 ps at SS, hold +17.1 ps at FF). ``test_mode`` is timed in
+neither mode, so the top must change it only while ``clk`` and
+``cfg_clk`` are stopped.
 
 The block was timed with a BUFx2 driving each input, a BUFx4 driving each
 clock and 3 fF (streams) or 5 fF (the rest) on each output. The timing

@@ -322,6 +322,36 @@ failed 14 DRC markers of one rule (first-pass.rst).
      -
      -
      - closure.rst
+   * - trial11
+     - f1440cd, clean clone, make cts THREADS=8; read with the shift constraints holding test_mode alone
+     - tree
+     -
+     -
+     - scan_en -78.0 (FF)
+     -
+     -
+     -
+     - closure.rst
+   * - rel11
+     - 5bc507b, clean checkout, make signoff THREADS=12 CPUS=1-12, stopped after the final stage because its ECO had given back the setup repair
+     - GDS (no views); SIGNOFF FAIL on the final database, 25 passed
+     - -49.4 (sign-off; -47.9 on the ECO's extraction, -44.9 at global route)
+     - -113.6
+     - -4.1 (FF, one scan input); +15.8 (SS)
+     - 0
+     - 11,569.7
+     - 83,999
+     - closure.rst
+   * - rel11c
+     - 476e33f, clean clone, build/ holding copies of rel11's stages up to the route, make final THREADS=8 CPUS=7-14
+     - ECO (not finished when the state landed)
+     -
+     -
+     -
+     -
+     -
+     -
+     - closure.rst
 
 Cells after placement count every placed standard cell but taps, including
 the port and repair buffers and the scan flops.
