@@ -497,8 +497,8 @@ dict for {role lead} $tap_leads {
 unset_case_analysis [get_ports {scan_en test_mode}]
 # The same moves with the test enables free: undo the last ones while the
 # hold slack falls below the target and below where it stood
-# A new scan input below the target undoes the last move on the clock
-# path of its launching or capturing flop, or on either flop, and only
+# A new scan input with negative hold slack undoes the last move on the
+# clock path of its launching or capturing flop, or on either flop, and only
 # then the last move. Undoing the last move first took back 54 of 58
 # moves in run rel11 for one scan input that a root buffer's swap had
 # moved, and left setup at -47.9 ps.
@@ -534,13 +534,20 @@ proc scan_input_suspects {pins} {
   return [lsort -unique $suspects]
 }
 
+# Only a new scan input with negative hold slack counts: one between 0
+# and the hold target gets its delay cells in the apply step, as every
+# scan input below the target does. In run rel12's ECO the one new scan
+# input (u_ref_ram_b0_lo.wdata_q[82], launched from the port scan_in[3])
+# stood at +0.2 ps after the moves, and counting it undid 54 of 58 moves.
+set scan_floor 0.0
 lassign $free_hold_start start_ff start_ss start_scan
 set undone 0
 while {[llength $skew_moves] > 0} {
   lassign [free_hold_state] hold_ff hold_ss scan_inputs
   set new_pins {}
   foreach pin $scan_inputs {
-    if {[lsearch -exact $start_scan $pin] < 0} { lappend new_pins $pin }
+    if {[lsearch -exact $start_scan $pin] < 0 &&
+        [get_property [get_pins $pin] slack_min] < $scan_floor} { lappend new_pins $pin }
   }
   set new_scan [llength $new_pins]
   if {$hold_ff >= min($hold_target, $start_ff) - 0.01 &&
@@ -557,8 +564,8 @@ while {[llength $skew_moves] > 0} {
     }
   }
   lassign [lindex $skew_moves $index] inst old kind
-  puts $stream [format "undone with the test enables free (hold %.1f ps FF, %.1f ps SS, %d new scan inputs below target): %s back to %s" \
-    $hold_ff $hold_ss $new_scan [$inst getName] [$old getName]]
+  puts $stream [format "undone with the test enables free (hold %.1f ps FF, %.1f ps SS, %d new scan inputs below 0 ps%s): %s back to %s" \
+    $hold_ff $hold_ss $new_scan [expr {$new_scan ? ", first [lindex $new_pins 0]" : ""}] [$inst getName] [$old getName]]
   $inst swapMaster $old
   set skew_moves [lreplace $skew_moves $index $index]
   incr undone
