@@ -286,7 +286,33 @@ puts [format "skew: start, setup %.1f ps (TNS %.1f ps), hold %.1f ps FF / %.1f p
 set stream [open $out/skew_moves.rpt w]
 puts $stream "Useful skew and setup times by threshold swaps (slacks at SS after each move, ps)"
 puts $stream [format "%-6s %-58s %-26s %-26s %8s %8s %8s" round cell from to setup TNS hold_FF]
-for {set round 1} {$round <= $skew_rounds} {incr round} {
+
+# The port budgets count from a reference register, the one the
+# constraints pick at the clock's mean arrival when they are read. That
+# register and its clock cells take no move: a swap there moves every
+# port path's budget with it, while sign-off picks its register afresh on
+# the final database. In run rel12's first ECO the root buffer
+# clkbuf_0_clk's swap moved the reference register 9 ps earlier, and
+# the input paths' +0.7 ps after the moves read -11.2 ps with the
+# constraints read again (their mean moved 3.1 ps).
+proc reference_cells {} {
+  set cells {}
+  foreach key [array names ::clock_arrival::chosen] {
+    set inst [sta::sta_to_db_inst [$::clock_arrival::chosen($key) instance]]
+    lappend cells $inst {*}[clock_chain $inst]
+  }
+  return [lsort -unique $cells]
+}
+
+# Two passes: after the first, the constraints are read again, so that
+# the reference registers are those at the mean after the moves, and the
+# rounds go on from there.
+set round 0
+foreach pass {1 2} {
+set frozen [reference_cells]
+puts "skew: pass $pass, [llength $frozen] reference cells held"
+for {set pass_round 1} {$pass_round <= $skew_rounds} {incr pass_round} {
+  incr round
   set ends [find_timing_paths -path_delay max -scene SS -group_path_count 50 -endpoint_path_count 1 \
               -slack_max [expr {$setup_goal - 0.001}]]
   if {[llength $ends] == 0} break
@@ -326,6 +352,7 @@ for {set round 1} {$round <= $skew_rounds} {incr round} {
     }
     foreach candidate $candidates {
       lassign $candidate inst flavours check_slew
+      if {[lsearch -exact $frozen $inst] >= 0} continue
       set old [$inst getMaster]
       set new [flavour_master [$old getName] $flavours]
       if {$new eq ""} continue
@@ -344,6 +371,11 @@ for {set round 1} {$round <= $skew_rounds} {incr round} {
   }
   puts [format "skew: round %d, %d moves, setup %.1f ps (TNS %.1f ps), hold %.1f ps FF / %.1f ps SS" $round $moved {*}$state]
   if {$moved == 0} break
+}
+read_sdc $::env(SDC_FILE)
+set state [skew_state]
+puts [format "skew: constraints read again after pass %d, setup %.1f ps (TNS %.1f ps), hold %.1f ps FF / %.1f ps SS" $pass {*}$state]
+if {[lindex $state 0] >= $setup_goal} break
 }
 
 # cfg_clk against clk, and the SRAM taps, by threshold swaps
@@ -660,7 +692,9 @@ close $stream
 step_done "threshold swaps"
 
 # Figures after the swaps. The routing is unchanged, so the extracted
-# parasitics still hold.
+# parasitics still hold; the constraints, read again, pick the reference
+# registers at the mean arrival after the swaps.
+read_sdc $::env(SDC_FILE)
 set after [timing_summary "extracted, after the ECO"]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_checks -path_delay max -scene SS -group_path_count 20 -sort_by_slack -format full_clock_expanded \
