@@ -144,7 +144,7 @@ early: $(BUILD)/place/$(DESIGN).odb
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan $(BUILD)/place $(BUILD)/stitch \
-	  $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/checks $(BUILD)/scan_shift $(BUILD)/gates
+	  $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/rebuffer $(BUILD)/final $(BUILD)/checks $(BUILD)/scan_shift $(BUILD)/gates
 
 FORCE:
 

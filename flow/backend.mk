@@ -9,9 +9,10 @@ ROUTE_SRAM_TAPS ?= 0
 export ROUTE_SRAM_TAPS
 $(eval $(call stamp,route,$(FLOW_LIB) flow/route.tcl $(SDC_FILES) $(BUILD)/cts/inputs.sha256,SRAM_TAPS=$(ROUTE_SRAM_TAPS)))
 $(eval $(call stamp,eco,$(FLOW_LIB) flow/eco.tcl flow/eco_apply.tcl $(SDC_FILES) $(BUILD)/route/inputs.sha256,))
-$(eval $(call stamp,final,$(FLOW_LIB) flow/final.tcl flow/stream_gds.py $(BUILD)/eco/inputs.sha256,))
+$(eval $(call stamp,rebuffer,$(FLOW_LIB) flow/rebuffer.tcl $(SDC_FILES) $(BUILD)/eco/inputs.sha256,))
+$(eval $(call stamp,final,$(FLOW_LIB) flow/final.tcl flow/stream_gds.py $(BUILD)/rebuffer/inputs.sha256,))
 
-.PHONY: cts route eco final layout
+.PHONY: cts route eco rebuffer final layout
 
 cts: $(BUILD)/cts/$(DESIGN).odb
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha256 $(BUILD)/stitch/$(DESIGN).odb
@@ -31,8 +32,15 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256 $(BUILD)/route/$(DESIGN).
 	@STAGE_DIR=$(BUILD)/eco SDC_FILE=constraints/func.sdc $(ROUTE_OPENROAD) flow/eco_apply.tcl > $(BUILD)/eco/eco_apply.log 2>&1 || { tail -20 $(BUILD)/eco/eco_apply.log; exit 1; }
 	@cat $(BUILD)/eco/eco.rpt $(BUILD)/eco/eco_cells.rpt
 
+# Buffers on the long wires of the setup paths that the ECO left, routed
+# incrementally and timed on a new extraction
+rebuffer: $(BUILD)/rebuffer/$(DESIGN).odb
+$(BUILD)/rebuffer/$(DESIGN).odb: $(BUILD)/rebuffer/inputs.sha256 $(BUILD)/eco/$(DESIGN).odb
+	$(call run,rebuffer,SDC_FILE=constraints/func.sdc $(ROUTE_OPENROAD) flow/rebuffer.tcl)
+	@cat $(BUILD)/rebuffer/rebuffer.rpt
+
 final: $(BUILD)/final/$(DESIGN).gds
-$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha256 $(BUILD)/eco/$(DESIGN).odb
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha256 $(BUILD)/rebuffer/$(DESIGN).odb
 	$(call run,final,PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) flow/final.tcl)
 	@tail -1 $(BUILD)/final/final.log
 

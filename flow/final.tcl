@@ -1,6 +1,6 @@
 # Final views: filler, database, DEF and netlist, then the GDS
 source $::env(FLOW_DIR)/lib.tcl
-read_stage eco
+read_stage rebuffer
 set block [ord::get_db_block]
 set out $::env(STAGE_DIR)
 
