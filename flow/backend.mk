@@ -9,7 +9,7 @@ ROUTE_SRAM_TAPS ?= 0
 export ROUTE_SRAM_TAPS
 $(eval $(call stamp,route,$(FLOW_LIB) flow/route.tcl $(SDC_FILES) $(BUILD)/cts/inputs.sha256,SRAM_TAPS=$(ROUTE_SRAM_TAPS)))
 $(eval $(call stamp,eco,$(FLOW_LIB) flow/eco.tcl flow/eco_apply.tcl $(SDC_FILES) $(BUILD)/route/inputs.sha256,))
-$(eval $(call stamp,rebuffer,$(FLOW_LIB) flow/rebuffer.tcl $(SDC_FILES) $(BUILD)/eco/inputs.sha256,))
+$(eval $(call stamp,rebuffer,$(FLOW_LIB) flow/extract.tcl flow/rebuffer.tcl $(SDC_FILES) $(BUILD)/eco/inputs.sha256,))
 $(eval $(call stamp,final,$(FLOW_LIB) flow/final.tcl flow/stream_gds.py $(BUILD)/rebuffer/inputs.sha256,))
 
 .PHONY: cts route eco rebuffer final layout
@@ -36,6 +36,7 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256 $(BUILD)/route/$(DESIGN).
 # incrementally and timed on a new extraction
 rebuffer: $(BUILD)/rebuffer/$(DESIGN).odb
 $(BUILD)/rebuffer/$(DESIGN).odb: $(BUILD)/rebuffer/inputs.sha256 $(BUILD)/eco/$(DESIGN).odb
+	@STAGE_DIR=$(BUILD)/rebuffer EXTRACT_STAGE=eco EXTRACT_NAME=before $(OPENROAD) flow/extract.tcl > $(BUILD)/rebuffer/extract.log 2>&1 || { tail -20 $(BUILD)/rebuffer/extract.log; exit 1; }
 	$(call run,rebuffer,SDC_FILE=constraints/func.sdc $(ROUTE_OPENROAD) flow/rebuffer.tcl)
 	@cat $(BUILD)/rebuffer/rebuffer.rpt
 

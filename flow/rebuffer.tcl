@@ -25,14 +25,10 @@ proc step_done {step} {
 file delete {*}[glob -nocomplain $out/rebuffer_drc.rpt*]
 
 # Extraction as in the ECO and at sign-off (the kit's rules, via
-# resistance as for IR)
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-proc extract_and_time {name} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $::env(STAGE_DIR)/$name.spef
+# resistance as for IR). The layout before the buffers is extracted by
+# flow/extract.tcl in a session of its own, because extraction in this
+# session before the routing below broke the detailed router's run.
+proc read_extraction {name} {
   foreach corner {SS FF} {
     read_spef -corner $corner $::env(STAGE_DIR)/$name.spef
   }
@@ -51,7 +47,7 @@ proc summary {label} {
   return [list $setup $tns $hold_ff $hold_ss]
 }
 
-extract_and_time before
+read_extraction before
 set before [summary "before"]
 step_done "extraction"
 
@@ -143,7 +139,13 @@ if {[file exists $out/rebuffer_drc.rpt]} {
 }
 write_stage
 
-extract_and_time after
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+write_spef $out/after.spef
+read_extraction after
 set after [summary "after"]
 report_checks -path_delay max -scene SS -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $out/worst_paths.rpt
