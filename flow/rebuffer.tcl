@@ -52,8 +52,12 @@ set before [summary "before"]
 step_done "extraction"
 
 # Nets on failing setup paths whose wire delay to the path's load is over
-# the limit; clock nets and port nets aside
-set setup_goal 2.0
+# the limit; clock nets and port nets aside. Paths with negative slack
+# only: with paths below 2 ps, the first attempt on rel12 also split four
+# nets of index_copy[4]'s repeater chain, each buffer adding a stage of
+# about 49 ps against some 20 to 30 ps of wire, and setup fell from
+# -13.5 to -39.9 ps on that chain's paths into lane 0's operands.
+set setup_goal 0.0
 set wire_limit 20.0
 set buffer_master BUFx6f_ASAP7_75t_SL
 set chosen [dict create]
