@@ -5,7 +5,8 @@
 # the input paths from ref_valid into the capture unit at -13.5 ps at SS:
 # two nets on them (BUFx6f drivers, 24.8 and 25.0 fF) reached their
 # loads with 129.5 and 108.5 ps of slew and 42.3 and 34.6 ps of wire
-# delay. Each such net on a failing path gets one buffer halfway between
+# delay. The stage first repeats the ECO's threshold swaps on the paths
+# that now miss, then each such net on a failing path gets one buffer halfway between
 # its driver and the path's load, driving that load alone; the buffers
 # are legalized with every other cell held, their nets routed again, and
 # the layout extracted and timed again on constraints read afresh.
@@ -14,6 +15,7 @@ read_stage eco
 read_kit_views {SS FF}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+set_wire_parasitics
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock M5-$signal_layer_max
 
 set block [ord::get_db_block]
@@ -51,14 +53,25 @@ read_extraction before
 set before [summary "before"]
 step_done "extraction"
 
+# Threshold swaps first, as in the ECO, on the paths with negative slack
+# at SS: the swaps keep every net, so the extraction still holds
+global_route -start_incremental
+set_dont_use [concat $dont_use_cells ICG*]
+repair_timing -setup -sequence "vt_swap" -skip_pin_swap -skip_gate_cloning -skip_buffering \
+  -skip_size_down -skip_buffer_removal -skip_last_gasp -verbose
+set swapped [summary "after threshold swaps"]
+step_done "threshold swaps"
+
 # Nets on failing setup paths whose wire delay to the path's load is over
 # the limit; clock nets and port nets aside. Paths with negative slack
-# only: with paths below 2 ps, the first attempt on rel12 also split four
-# nets of index_copy[4]'s repeater chain, each buffer adding a stage of
-# about 49 ps against some 20 to 30 ps of wire, and setup fell from
-# -13.5 to -39.9 ps on that chain's paths into lane 0's operands.
+# only, and nets whose driver has at most four loads and whose path load
+# is no buffer: the first attempt on rel12 (paths below 2 ps, every net)
+# also split four nets of index_copy[4]'s repeater chain (fanouts 6 to
+# 43), each buffer adding a stage of about 49 ps against 20 to 30 ps of
+# wire, and setup fell from -13.5 to -39.9 ps on that chain's paths.
 set setup_goal 0.0
 set wire_limit 20.0
+set max_fanout 4
 set buffer_master BUFx6f_ASAP7_75t_SL
 set chosen [dict create]
 foreach path [find_timing_paths -path_delay max -scene SS -group_path_count 50 -endpoint_path_count 1 \
@@ -73,8 +86,11 @@ foreach path [find_timing_paths -path_delay max -scene SS -group_path_count 50 -
       set wire [expr {$arrival - [lindex $previous 1]}]
       if {$wire > $wire_limit && ![get_property $driver is_port] && ![get_property $pin is_port]} {
         set net [get_nets -of_objects $pin]
+        set loads [llength [get_pins -of_objects $net -filter "direction == input"]]
+        set load_cell [get_property [get_cells -of_objects $pin] ref_name]
         set key [get_full_name $net]
-        if {![dict exists $chosen $key]} {
+        if {$loads <= $max_fanout && ![string match BUF* $load_cell] && ![string match INV* $load_cell] &&
+            ![dict exists $chosen $key]} {
           dict set chosen $key [list [get_full_name $driver] [get_full_name $pin] $wire]
         }
       }
@@ -84,7 +100,6 @@ foreach path [find_timing_paths -path_delay max -scene SS -group_path_count 50 -
 }
 puts "rebuffer: [dict size $chosen] nets over $wire_limit ps of wire delay on paths below $setup_goal ps"
 
-global_route -start_incremental
 set added 0
 set report {}
 dict for {net_name entry} $chosen {
@@ -155,9 +170,9 @@ report_checks -path_delay max -scene SS -group_path_count 10 -sort_by_slack -for
   -fields {slew cap fanout} -digits 1 > $out/worst_paths.rpt
 set stream [open $out/rebuffer.rpt w]
 puts $stream "Buffers on long wires of failing setup paths (func, test enables held, extracted, ps)"
-puts $stream [format "%-28s %10s %10s" figure before after]
+puts $stream [format "%-28s %10s %10s %10s" figure before swaps after]
 foreach {label index} {"setup slack SS" 0 "setup TNS SS" 1 "hold slack FF" 2 "hold slack SS" 3} {
-  puts $stream [format "%-28s %10.1f %10.1f" $label [lindex $before $index] [lindex $after $index]]
+  puts $stream [format "%-28s %10.1f %10.1f %10.1f" $label [lindex $before $index] [lindex $swapped $index] [lindex $after $index]]
 }
 puts $stream [format "%-28s %10d" "buffers added" $added]
 puts $stream [format "%-28s %10d" "router markers" $violations]
