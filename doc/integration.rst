@@ -70,12 +70,13 @@ overlap. The top's M8 straps stop at the outline. With the block at an
 origin x0, the top's VSS straps must have their left edges at
 x0 + 3.52 + 10.8 k um.
 
-The specification allows 3% static IR drop per rail. The sign-off runs of
-rel8, rel9 and rel10 measured 2.23% (15.6 mV) on VDD inside the block, fed at all of its
-M9 pins with the workload's 79.0 mW. That leaves 0.77% (5.4 mV at the
-typical corner's 0.7 V) for the top's grid and bumps up to the block's
-pins. Release 1.0's run, rel3, measured 1.79%, rel5 2.12% and rel7
-2.24%.
+The specification allows 3% static IR drop per rail. The sign-off run of
+rel12 measured 1.83% (12.8 mV) on VDD inside the block, fed at all of its
+M9 pins with the workload's 78.7 mW; rel8, rel9 and rel10 measured 2.23%
+(15.6 mV). Budget the top for the larger: that leaves 0.77% (5.4 mV at
+the typical corner's 0.7 V) for the top's grid and bumps up to the
+block's pins. Release 1.0's run, rel3, measured 1.79%, rel5 2.12% and
+rel7 2.24%.
 
 Clocks
 ------
@@ -175,12 +176,13 @@ and output delays at a copy are the budget plus the insertion delay above.
 
 The two test enables have no functional budget. Freed in func, they
 miss setup by 459.2 ps (``scan_en``, at a clock gate's test enable, since
-the gates sit near the roots of the trees) and by 797.1 ps (``test_mode``,
+the gates sit near the roots of the trees) and by 806.4 ps (``test_mode``,
 through the reset bypass to ``s_axi_wready``), and ``test_mode`` misses
-hold at FF by 14.1 ps (run rel11, design figures). The top must therefore
+hold at FF by 14.1 ps (run rel12, design figures; rel11 read -459.2,
+-797.1 and -14.1 ps). The top must therefore
 hold both at 0 in func. Shift mode times ``scan_en`` from its port to
-every scan flop, its fall before a capture edge included (run rel11:
-setup +2,187.8 ps at SS, hold +17.1 ps at FF). ``test_mode`` is timed in
+every scan flop, its fall before a capture edge included (run rel12:
+setup +2,197.6 ps at SS, hold +13.7 ps at FF). ``test_mode`` is timed in
 neither mode, so the top must change it only while ``clk`` and
 ``cfg_clk`` are stopped.
 
@@ -252,16 +254,14 @@ view takes the slow clock-to-output and hides hold misses at the top.
        port budget's reference register named
 
 The LEF and the two Liberty models are also committed under ``views/``.
-They come from run rel10, a clean ``make signoff`` of commit 9a1bdac
-(the flow of commit 3a0dc24), and the sign-off command's extraction of
-its final database. That run gave SIGNOFF PASS, with +2.0 ps setup at SS
-and +2.1 ps hold at FF; its own design-figures check still fails, as the
-README states. They differ from run rel9b's, committed before, only in
-the comment line that names the digest of the database and SPEF they
-came from. Release 1.0
-carried rel3's views, and rel5's, rel7's, rel8's, rel9's and rel9b's
-came between. ``make update-views`` copies a new build into
-``views/``.
+They come from run rel12, built by ``make views`` at commit 094734f from
+its final database and the sign-off command's extraction of it, and
+committed in c183957, on which the sign-off command gave SIGNOFF PASS,
+with +0.3 ps setup at SS and +2.0 ps hold at FF; its own design-figures
+check still fails, as the README states. They describe the RTL with the
+reset-entry and keep-P mends. Release 1.0 carried rel3's views, and
+rel5's, rel7's, rel8's, rel9's, rel9b's and rel10's came between.
+``make update-views`` copies a new build into ``views/``.
 
 ``make check-views`` reads the views back. The pin and order checks read
 the committed views, and the model check reads the SS model that ``make
@@ -392,6 +392,10 @@ run as follows, in ps of setup slack with the outside arrival taken out
      - 0 of 658
    * - rel10, as the line above (read the same way)
      - largest +6.8
+     -
+     - 0 of 658
+   * - rel12, as the line above (read the same way)
+     - largest +9.5
      -
      - 0 of 658
 

@@ -344,13 +344,53 @@ failed 14 DRC markers of one rule (first-pass.rst).
      - closure.rst
    * - rel11c
      - 476e33f, clean clone, build/ holding copies of rel11's stages up to the route, make final THREADS=8 CPUS=7-14
-     - ECO (not finished when the state landed)
+     - ECO (stopped in its sixth skew round at the end of the session)
      -
      -
      -
      -
      -
      -
+     - closure.rst
+   * - rel12, ECO 1
+     - 766f7b8, clean clone, build/ holding copies of rel11c's stages up to the route, make final THREADS=12 CPUS=1-12
+     - GDS
+     - -47.9 (ECO's extraction; 54 of 58 skew moves undone)
+     - -113.6
+     - +2.0 (FF, enables held; the one scan input left mended by 3 delay cells)
+     - 0
+     -
+     -
+     - closure.rst
+   * - rel12, ECO 2
+     - 9f62f61 (undo counts scan inputs below 0 ps; reference registers held, constraints read again), same clone
+     - ECO
+     - -13.5 (constraints read again; -4.2 after the first pass on the stale reference)
+     - -22.1
+     - +2.0 (FF)
+     - 0
+     -
+     -
+     - closure.rst
+   * - rel12, rebuffer a and b
+     - ba881ed to e82d8b0 (rebuffer stage: extraction in its own session, nets on paths below 2 ps, then below 0 ps)
+     - rebuffer (first try: router broke, crash)
+     - -39.9 and -35.9 (index_copy[4]'s repeater chain split)
+     - -158.7 and -112.8
+     - +2.0 (FF)
+     - 0
+     -
+     -
+     - closure.rst
+   * - rel12
+     - 094734f (rebuffer: swaps first, nets of at most four loads feeding no buffer), same clone; views committed in c183957, signoff run --record and the own checks there; SIGNOFF PASS
+     - GDS, sign-off, views, own checks
+     - +0.3
+     - 0
+     - +2.0 (FF), +6.6 (TT, SS)
+     - 0
+     - 11,570.2
+     - 84,004
      - closure.rst
 
 Cells after placement count every placed standard cell but taps, including
