@@ -392,6 +392,16 @@ failed 14 DRC markers of one rule (first-pass.rst).
      - 11,570.2
      - 84,004
      - closure.rst
+   * - rel12b
+     - af3baa7, clean clone, build/ holding rel12's stages to final, make signoff THREADS=12 CPUS=1-12, uninterrupted; SIGNOFF PASS
+     - views, full sign-off, own checks
+     - +0.3
+     - 0
+     - +2.0 (FF), +6.6 (TT, SS)
+     - 0
+     - 11,570.2
+     - 84,004
+     - closure.rst
 
 Cells after placement count every placed standard cell but taps, including
 the port and repair buffers and the scan flops.

@@ -40,9 +40,12 @@ in (`make final THREADS=12 CPUS=1-12`, empty HOME). The sign-off
 command's extraction, the views with their read-back checks and, after
 the views were committed, the sign-off command with `--record` and the
 own checks of `make signoff`'s recipe ran in the same clone, pulled to
-that commit (runs/closure.rst, Run rel12). The views were built once,
-at 094734f, and not again by a `make signoff` at c183957, whose flow is
-the same.
+that commit (runs/closure.rst, Run rel12). Run rel12b then ran a whole
+`make signoff THREADS=12` from a clean clone of commit af3baa7, with
+build/ holding rel12's stage folders, which make kept: the views built
+again, the sign-off command gave SIGNOFF PASS (28 passed) with the same
+18 recorded figures (runs/signoff.csv unchanged), and the own checks
+gave the same results as rel12's.
 
 What got there: the ECO's undo step now counts a new scan input only
 below 0 ps (rel11's undo had given back 54 of 58 skew moves for a scan
@@ -183,11 +186,6 @@ Open:
   about 2^-15 of full-scale power keeps every matrix grown, so every
   block restarts as with KEEP_P clear. The exponent clamp and a restart
   on saturation alone are no longer reached by any bench run.
-- rel12's sign-off ran the command and the own checks of `make
-  signoff`'s recipe in a clone pulled to the views commit, with the
-  views built from the same final database just before; a whole `make
-  signoff` from a clean checkout of c183957 has not been run (its flow
-  and stage inputs are those of 094734f).
 
 The ECO's delay cells on endpoints other than scan inputs stay off by
 default: in rel3 the incremental detailed route after them stalled at
