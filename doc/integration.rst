@@ -70,13 +70,13 @@ overlap. The top's M8 straps stop at the outline. With the block at an
 origin x0, the top's VSS straps must have their left edges at
 x0 + 3.52 + 10.8 k um.
 
-The specification allows 3% static IR drop per rail. The sign-off run of
-rel12 measured 1.83% (12.8 mV) on VDD inside the block, fed at all of its
-M9 pins with the workload's 78.7 mW; rel8, rel9 and rel10 measured 2.23%
-(15.6 mV). Budget the top for the larger: that leaves 0.77% (5.4 mV at
-the typical corner's 0.7 V) for the top's grid and bumps up to the
-block's pins. Release 1.0's run, rel3, measured 1.79%, rel5 2.12% and
-rel7 2.24%.
+The specification allows 3% static IR drop per rail. The block's share is
+1.83% (12.8 mV at the typical corner's 0.7 V) on VDD, which leaves 1.17%
+(8.2 mV) for the top's grid and bumps up to the block's pins. It is the
+drop that run rel12's sign-off measured inside the layout these views
+describe, with the workload's 78.7 mW and the block fed at all of its M9
+pins, so it holds only where the top's straps meet every block strap; a
+new layout comes with new views and its own figure.
 
 Clocks
 ------
@@ -92,9 +92,9 @@ A later ``cfg_clk`` takes hold margin from the paths from ``clk`` into the
 one does the reverse. Neither case was timed.
 
 The block's own trees add the insertion delays below (mean arrival at the
-registers, from the views' sessions). The Liberty models carry the
-insertion delay as clock-tree arcs on ``clk`` and ``cfg_clk``, so the top
-can balance its own registers against the block's.
+registers, from the views' sessions of run rel12). The Liberty models
+carry the insertion delay as clock-tree arcs on ``clk`` and ``cfg_clk``,
+so the top can balance its own registers against the block's.
 
 .. list-table::
    :header-rows: 1
@@ -103,11 +103,11 @@ can balance its own registers against the block's.
      - SS (ps)
      - FF (ps)
    * - ``clk``
-     - 414.4
-     - 267.0
+     - 393.7
+     - 247.1
    * - ``cfg_clk``, with its 40 ps mean source latency
-     - 452.9
-     - 281.7
+     - 457.3
+     - 284.0
 
 Resets
 ------
@@ -174,12 +174,11 @@ and output delays at a copy are the budget plus the insertion delay above.
      - held at 0
      - held at 1
 
-The two test enables have no functional budget. Freed in func, they
-miss setup by 459.2 ps (``scan_en``, at a clock gate's test enable, since
-the gates sit near the roots of the trees) and by 806.4 ps (``test_mode``,
+The two test enables have no functional budget. Freed in func, they miss
+setup by 459.2 ps (``scan_en``, at a clock gate's test enable, since the
+gates sit near the roots of the trees) and by 806.4 ps (``test_mode``,
 through the reset bypass to ``s_axi_wready``), and ``test_mode`` misses
-hold at FF by 14.1 ps (run rel12, design figures; rel11 read -459.2,
--797.1 and -14.1 ps). The top must therefore
+hold at FF by 14.1 ps (run rel12, design figures). The top must therefore
 hold both at 0 in func. Shift mode times ``scan_en`` from its port to
 every scan flop, its fall before a capture edge included (run rel12:
 setup +2,197.6 ps at SS, hold +13.7 ps at FF). ``test_mode`` is timed in
@@ -197,12 +196,10 @@ Test
 
 Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``, with
 ``scan_en`` and ``test_mode``. Chain 7 holds the 148 ``cfg_clk`` flops,
-and chains 0 to 6 hold the ``clk`` flops, 1,607 or 1,608 each (runs
-rel4, rel5, rel7, rel8, rel9 and rel10; 1,545 or 1,546 in release 1.0's run rel3, before the
-combiner's register stage). A tester must shift at least 1,608
-cycles to load a pattern. The scan flops have only an inverting output,
-so each chain inverts the data an odd or even number of times as its
-length gives.
+and chains 0 to 6 hold the ``clk`` flops, 1,607 or 1,608 each (run rel12).
+A tester must shift at least 1,608 cycles to load a pattern. The scan
+flops have only an inverting output, so each chain inverts the data an odd
+or even number of times as its length gives.
 
 SRAM models
 -----------
@@ -221,10 +218,11 @@ Views
 database and the parasitics that the sign-off command's extraction wrote
 for it (``make signoff`` runs that extraction alone first, then the views,
 then the full sign-off run, whose rebuilt check compares the committed
-views with these). It stops if either is missing, or if the final
-database is not the one that was extracted. The timing views are written in one OpenROAD session
-each, with that corner alone, because with several corners loaded the fast
-view takes the slow clock-to-output and hides hold misses at the top.
+views with these). It stops if either is missing, or if the final database
+is not the one that was extracted. The timing views are written in one
+OpenROAD session each, with that corner alone, because with several
+corners loaded the fast view takes the slow clock-to-output and hides hold
+misses at the top.
 
 .. list-table::
    :header-rows: 1
@@ -254,13 +252,10 @@ view takes the slow clock-to-output and hides hold misses at the top.
        port budget's reference register named
 
 The LEF and the two Liberty models are also committed under ``views/``.
-They come from run rel12, built by ``make views`` at commit 094734f from
-its final database and the sign-off command's extraction of it, and
-committed in c183957, on which the sign-off command gave SIGNOFF PASS,
-with +0.3 ps setup at SS and +2.0 ps hold at FF; its own design-figures
-check still fails, as the README states. They describe the RTL with the
-reset-entry and keep-P mends. Release 1.0 carried rel3's views, and
-rel5's, rel7's, rel8's, rel9's, rel9b's and rel10's came between.
+They come from run rel12: ``make views`` built them from the final
+database of the flow at commit 094734f and the sign-off command's
+extraction of it, and they were committed in c183957, the commit that
+the sign-off command passed.
 ``make update-views`` copies a new build into ``views/``.
 
 ``make check-views`` reads the views back. The pin and order checks read
@@ -316,31 +311,31 @@ A top reads a model as follows:
 * The clock-to-output arcs are nominal. The top derates them like its own
   cells, which a plain ``set_timing_derate -early 0.95 -late 1.05`` does.
 * The top's own cells drive ``clk`` and ``cfg_clk`` into the pin
-  capacitance of the model (19.7 fF on ``clk`` at SS). The model was
-  written with an ideal edge at the clock pins.
+  capacitance of the model (20.8 fF on ``clk`` in rel12's SS model).
+  The model was written with an ideal edge at the clock pins.
 * The input values assume a BUFx2 at each input, as in sign-off, and
   count from that driver's output. The top times its driver into the
   pin capacitance itself. A slower edge costs setup margin that the model
-  does not show (a 31 ps edge on ``ref_data[110]`` adds 11 ps through its
-  first gate).
+  does not show (in run full-1, a 31 ps edge on ``ref_data[110]`` added
+  11 ps through its first gate).
 * The pin capacitances and the output tables hold the block's own nets
   only, so the top adds its loads on the outputs as usual.
 
 Two settings of the views session make this so. ``write_timing_model``
 sets every derate aside while it runs, so its setup and hold values are
-nominal, and the top never derates a check. On ``ref_valid`` at SS, for
-example, the tool wrote 63.7 ps of setup, while its worst path, with an
-ideal edge at the pin, has a derated data delay of 459.6 ps against an
-early capture clock of 385.5 ps and a 31.7 ps setup time, which makes
-105.9 ps (108.3 ps with the BUFx2's edge). ``flow/views.tcl`` therefore
-takes every setup and hold value again from the derated paths of its port,
-with the tool's own arithmetic. It also measures the data delay from the
-output of the input's BUFx2. The clock-to-output arcs keep the tool's
-nominal values. Second, ``constraints/views.sdc`` drops ``set_load``,
-because with the SPEF loaded the tool's clock-to-output tables started
-from delays that already held the 3 fF, and the top's load was then
-counted a second time (592.3 ps instead of 583.4 ps nominal on
-``sep_valid`` at 3.2 fF).
+nominal, and the top never derates a check. On ``ref_valid`` at SS in run
+full-1, for example, the tool wrote 63.7 ps of setup, while its worst
+path, with an ideal edge at the pin, had a derated data delay of 459.6 ps
+against an early capture clock of 385.5 ps and a 31.7 ps setup time, which
+makes 105.9 ps (108.3 ps with the BUFx2's edge). ``flow/views.tcl``
+therefore takes every setup and hold value again from the derated paths of
+its port, with the tool's own arithmetic. It also measures the data delay
+from the output of the input's BUFx2. The clock-to-output arcs keep the
+tool's nominal values. Second, ``constraints/views.sdc`` drops
+``set_load``, because with the SPEF loaded the tool's clock-to-output
+tables started from delays that already held the 3 fF, and the top's load
+was then counted a second time (592.3 ps instead of 583.4 ps nominal on
+``sep_valid`` at 3.2 fF, run full-1).
 
 ``check-views-model`` compares each model with flat timing of its own
 run as follows, in ps of setup slack with the outside arrival taken out
@@ -361,57 +356,24 @@ run as follows, in ps of setup slack with the outside arrival taken out
      - -2.7 to +14.8
      - -4.3 to +4.7
      - 3 of 658
-   * - rel2, as the line above
-     - -2.7 to +6.6
-     - +1.5 to +4.7
-     - 0 of 658
-   * - rel3 (release 1.0), as the line above
-     - -2.7 to +6.3
-     - +1.3 to +4.7
-     - 0 of 658
-   * - rel5, as the line above
-     - -2.8 to +7.5
-     - +1.6 to +4.8
-     - 0 of 658
-   * - rel7, as the line above
-     - -2.8 to +6.9
-     - -0.2 to +4.8
-     - 0 of 658
-   * - rel8, as the line above (largest difference read from the check's
+   * - rel12, as the line above (largest difference read from the check's
        summary line; the ranges were not extracted)
-     - largest +6.8
-     -
-     - 0 of 658
-   * - rel9, as the line above (read the same way)
-     - largest +6.8
-     -
-     - 0 of 658
-   * - rel9b, as the line above (read the same way)
-     - largest +6.8
-     -
-     - 0 of 658
-   * - rel10, as the line above (read the same way)
-     - largest +6.8
-     -
-     - 0 of 658
-   * - rel12, as the line above (read the same way)
      - largest +9.5
      -
      - 0 of 658
 
 On full-1 the check still failed at ``rst_n`` (+14.8), ``ref_data[93]``
-(+10.4) and ``ref_data[86]`` (+10.3), and we keep the 10 ps tolerance. On
-rel2, ``rst_n`` is the largest at +6.6. The cause is
-a limit of a Liberty model, whose pins are lumped capacitances. A
-driver at the top sees the pin's capacitance but not the resistance of
-the block's net behind it, and on a long net that makes the driver
-faster than it is. On ``rst_n`` (14.0 fF) a BUFx2 takes 50.0 ps into the
-routed net and 39.2 ps into the model's pin. On ``clk`` the BUFx4 takes
+(+10.4) and ``ref_data[86]`` (+10.3); the tolerance stays at 10 ps. The
+cause is a limit of a Liberty model, whose pins are lumped capacitances. A
+driver at the top sees the pin's capacitance but not the resistance of the
+block's net behind it, and on a long net that makes the driver faster than
+it is. In run full-1, on ``rst_n`` (14.0 fF), a BUFx2 took 50.0 ps into
+the routed net and 39.2 ps into the model's pin. On ``clk`` the BUFx4 took
 46.9 ps into the routed net, against 29.8 ps into the pin plus the model's
-24.2 ps from the pin to the first buffer, so the model's capture clock
-is late by about 7 ps, and every input reads that much more slack. Until
-the model carries that resistance, a top should allow 15 ps of setup at
-the block's inputs. Hold at FF was not compared.
+24.2 ps from the pin to the first buffer, so the model's capture clock is
+late by about 7 ps, and every input reads that much more slack. Until the
+model carries that resistance, a top should allow 15 ps of setup at the
+block's inputs. Hold at FF was not compared.
 
 The comparison only means something for a model and a netlist of the same
 layout. In run rel1, ``make signoff`` compared the committed model of

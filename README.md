@@ -9,56 +9,22 @@ seven chains' estimated contributions. The core clock is 1.125 GHz, the
 AXI4-Lite register port runs at half that rate, and the ASIC carries eight
 copies of the block.
 
-The RTL, its testbench, the flow from synthesis to GDS with an ECO stage,
-and the hand-off views with their read-back checks are complete. Release
-1.0 (commit 3103063, run rel3, runs/release-1.0.rst) handed the block over
-with its views. Since then the combiner registers the separated word's sum
-in a stage of its own, the clock gates' copies are split at the SRAMs, the
-clock nets are routed from M5 up, and the route stage repairs hold with a
-margin, moves the launch registers of failing setup paths one leaf buffer
-earlier, repairs slew again after its setup repair, splits slow
-high-fanout nets, and gives scan inputs a hold margin of their own. The
-ECO reads the constraints again on its extracted parasitics and, by
-threshold swaps alone (no new routing), repairs setup, moves clock
-arrivals for useful skew in the routed tree, shortens capturing flops'
-setup times, speeds up the drivers of slew-failing nets and repairs hold;
-a rebuffer stage after it buffers long nets of the setup paths it left.
-The last round mended three faults: every port and STATUS field of a
-domain now shows its reset value from the first cycle of the reset, a
-matrix grown to twice delta is no longer kept across blocks (the
-specification, Keeping P), and shift mode times `scan_en` from its port
-against its budget, with its hold repaired.
+The RTL, its testbench, the flow from synthesis to GDS and the hand-off
+views with their read-back checks are complete. The flow places the
+block in its frozen outline, builds the clock trees, routes with repair
+on the global route's parasitics, and then, on extracted parasitics,
+runs an ECO of threshold swaps and clock moves and a rebuffer stage on
+the long nets of setup paths that still miss; the table under Building
+and testing gives every stage.
 
-The block is **signed off** on the mended RTL: run rel12 gave **SIGNOFF
-PASS** (28 checks passed; lock, frozen, antenna, levels, faults and
-record not applicable) on the views commit c183957, with the layout of
-the flow of commit 094734f. rel12 is a clean clone of commit 766f7b8
-whose build/ held copies of rel11's stage folders up to the route, which
-make kept because their inputs' content was unchanged; the ECO, a new
-rebuffer stage and the final stage ran in it as the commits below came
-in (`make final THREADS=12 CPUS=1-12`, empty HOME). The sign-off
-command's extraction, the views with their read-back checks and, after
-the views were committed, the sign-off command with `--record` and the
-own checks of `make signoff`'s recipe ran in the same clone, pulled to
-that commit (runs/closure.rst, Run rel12). Run rel12b then ran a whole
-`make signoff THREADS=12` from a clean clone of commit af3baa7, with
-build/ holding rel12's stage folders, which make kept: the views built
-again, the sign-off command gave SIGNOFF PASS (28 passed) with the same
-18 recorded figures (runs/signoff.csv unchanged), and the own checks
-gave the same results as rel12's.
-
-What got there: the ECO's undo step now counts a new scan input only
-below 0 ps (rel11's undo had given back 54 of 58 skew moves for a scan
-input at +0.2 ps); its skew rounds hold the port budgets' reference
-registers and read the constraints again, because a swap of the root
-buffer had moved the reference register and made the ECO read +0.7 ps
-where the constraints read again, as sign-off reads them, gave -11.2 ps
-(a replay of the moves, not committed); and the rebuffer stage puts a buffer on
-the two long nets of the `ref_valid` input paths that the ECO left at
--13.5 ps. Setup at SS is +0.3 ps.
-
-The figures below come from rel12's sign-off run and its own checks
-unless the row says otherwise.
+The block is **signed off**: run rel12 gave **SIGNOFF PASS** (28 checks
+passed; lock, frozen, antenna, levels, faults and record not applicable)
+on commit c183957, which holds the views of rel12's final database, laid
+out by the flow of commit 094734f; make kept the stages up to the route
+from the clean run rel11 of the same inputs (runs/closure.rst, Run
+rel12). Run rel12b, a whole `make signoff` from a clean clone of commit
+af3baa7 with rel12's stage folders, which make kept, gave SIGNOFF PASS
+with the same recorded figures.
 
 ![routed layout](runs/route_layout.png)
 
@@ -78,8 +44,8 @@ median 6.8%, maximum 31.0%).
 - `doc/integration.rst`: what the chip team needs to place and time a copy,
   and the timing views.
 - `runs/`: the run table, the records of runs that decided something and
-  the release record; `runs/signoff.csv` holds the figures of run rel12's
-  sign-off.
+  the record of release 1.0 (commit 3103063, run rel3); `runs/signoff.csv`
+  holds the figures of run rel12's sign-off.
 
 ## Targets and results
 
@@ -94,18 +60,18 @@ says otherwise. Timing is at SS with OCV and uncertainty unless stated.
 | Separation | 16/L = 8 cycles per sample | 8 | rel12 bench and gain latency | closed |
 | Gain step (requirement 6) | R within 11 cycles of the last partial sum | 10 cycles in all 768 steps of the workload, RTL and final netlist | rel12 | closed |
 | Testbench | every run passes, under 40 s | 12 of 12 runs on the RTL (the bench check's 16 items), and on the synthesized and final netlists (gatesim 24 of 24) | rel12 | closed |
-| Reset entry | every port and STATUS field at its reset value from the first reset cycle | bench runs core_reset and cfg_reset, and the module tests, fail on the RTL before the mend and pass after it; four-state gate simulation of the final netlist passes (877 checks, 0 unknown) | rel11 bench, rel12 | closed |
-| Keep-P after all-zero stretches | Accuracy limits in every block outside the stretch | model: every block after stretches of 1 to 200 blocks at m = 6 to 12 at -102 dB or lower, no flag (before the mend up to +31 dB); bench run zero_stretch | model, rel12 bench | closed |
+| Reset entry | every port and STATUS field at its reset value from the first reset cycle | bench runs core_reset and cfg_reset pass; four-state gate simulation of the final netlist passes (877 checks, 0 unknown); the module tests pass | rel12; module tests in `make ci` | closed |
+| Keep-P after all-zero stretches | Accuracy limits in every block outside the stretch | model: every block after stretches of 1 to 200 blocks at m = 6 to 12 at -102 dB or lower, no flag; bench run zero_stretch passes | model tests (`make model`), rel12 bench | closed |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 17 of 20; survivors 24, 29 (all) and 96, 104, 109 (control) | rel12 | closed, survivors in runs/mutants.rst |
 | Coverage | 90% of lines and branches | 99.45% and 98.52%, no exclusion | rel12 | closed |
 | Routed setup slack | 0 or better at SS | +0.3 ps at SS (lane scale, acc_index into wb_base_q), +116.7 ps at TT, +168.5 ps at FF; shift mode +134.5 ps at SS | rel12 | closed, thin |
 | Hold slack | 0 or better at every corner | +2.0 ps at FF, +6.6 ps at TT and at SS, in both modes | rel12 | closed |
 | scan_en in shift (integration notes) | 2,000 ps budget, min 0 | setup +2,197.6 ps at SS, hold +13.7 ps at FF and +86.7 ps at SS | rel12 design figures | closed |
-| scan_en and test_mode in func (integration notes) | 444.444 ps budget, min 0 | held at 0 by both modes' constraints; freed, they miss setup by 459.2 ps (scan_en) and 806.4 ps (test_mode) at the clock gates' test enables and s_axi_wready, and test_mode misses hold by 14.1 ps at FF | rel12 design figures | **missed**, replaced by a static requirement in the integration notes |
+| scan_en and test_mode in func (integration notes) | 444.444 ps budget, min 0 | held at 0 by the functional constraints; freed, they miss setup by 459.2 ps (scan_en) and 806.4 ps (test_mode) at the clock gates' test enables and s_axi_wready, and test_mode misses hold by 14.1 ps at FF | rel12 design figures | **missed**, replaced by a static requirement in the integration notes |
 | Pipeline stages (requirement 10) | 60% to 100% of the period | all nine between 96.1% and 100.0% (lane scale +0.3 ps, lane operand +5.2 ps) | rel12 | closed |
 | Near-critical fan-out (requirement 11) | none over 16 sinks | 1,573 registers on paths under 50 ps of slack, none over 16 sinks (at most 13) | rel12 | closed |
-| Clock slew, port skew | 60 ps at TT on every clock pin; ports within 44.4 ps at SS in func, 250 ps in shift | 34.2 ps clock slew; 55.3 ps port skew, the largest of both modes (rel11: 53.1 ps, in shift mode, where scan_en reaches every register); the clocks check passed in both modes at every corner | rel12 | closed |
-| Clock trees | spread 60 ps at SS, cfg_clk within 10 ps of clk | spread 95.2 ps (rel11 85.0 ps); cfg_clk's tree 2.6 ps early, within its target | rel12 | spread **open**, cfg_clk closed |
+| Clock slew, port skew | 60 ps at TT on every clock pin; ports within 44.4 ps at SS in func, 250 ps in shift | 34.2 ps clock slew; port skew 41.1 ps in func and 55.3 ps in shift, where scan_en makes every register a port register, both on clk at SS; the clocks check passed in both modes at every corner | rel12 | closed |
+| Clock trees | spread 60 ps at SS, cfg_clk within 10 ps of clk | spread 95.2 ps; cfg_clk's tree 2.6 ps early, within its target | rel12 | spread **open**, cfg_clk closed |
 | SRAM hold (DR-13) | lead 30 to 60 ps at FF, no hold buffers | seven of eight within; mat_b1 87.2 ps; 8 hold buffers on SRAM inputs | rel12 | **open** |
 | Slew and capacitance | Liberty's limits | met (electrical passed) | rel12 | closed |
 | SLVT share | at most 32% of cells | 7.6% | rel12 | closed |
@@ -150,31 +116,25 @@ Requirement 11: 1,573 of 11,401 registers lie on a path with less than
 
 ## Status
 
-Closed: the three faults of the last round at their causes, each with
-tests that fail before the mend and pass after it (reset entry: bench
-runs core_reset and cfg_reset and three module tests; keep-P: the
-model's stretch cases, two rule tests, the engine cases stretch, grown
-and border, and the bench run zero_stretch; scan_en: shift mode times it
-from its port, the repair steps no longer cut its hold, and rel12 meets
-its shift budget with +13.7 ps of hold at FF). The layout of the mended
-RTL is signed off (rel12, SIGNOFF PASS) with its views committed, and
-the own checks pass on it except design figures (below). The
-specification, the interface document and the integration notes state
-the result.
+Closed: every row of the table above marked closed. The layout is signed
+off (rel12, SIGNOFF PASS) with its views committed, and the own checks
+pass on it except design figures, whose misses are listed below and in
+`signoff/pending`.
 
 Open:
 
 - scan_en's and test_mode's functional budget (444.444 ps) cannot be
-  met: freed in func, both miss setup at the clock gates' test enables,
-  which sit near the tree roots (-459.2 and -806.4 ps), and test_mode
-  misses hold at FF (-14.1 ps). Both modes hold them, so the integration
-  notes ask the top to hold both at 0 in func and to change test_mode
-  only with the clocks stopped; the design-figures check lists the miss.
-  test_mode is timed in neither mode.
-- The clk tree spreads 95.2 ps at SS against 60 ps (rel11 85.0 ps; the
-  ECO's skew moves, which setup needs, widen it), and mat_b1's tap leads
-  by 87.2 ps at FF against 30 to 60 ps, with 8 hold buffers on SRAM
-  inputs. runs/closure.rst gives the attempts and what limits each.
+  met: freed in func, scan_en misses setup at the clock gates' test
+  enables, which sit near the tree roots (-459.2 ps), test_mode through
+  the reset bypass to s_axi_wready (-806.4 ps), and test_mode misses
+  hold at FF (-14.1 ps). The functional constraints hold both at 0, the
+  integration notes ask the top to do the same and to change test_mode
+  only with the clocks stopped, and the design-figures check lists the
+  miss. test_mode is timed in neither mode.
+- The clk tree spreads 95.2 ps at SS against 60 ps (the ECO's skew
+  moves, which setup needs, widen it), and mat_b1's tap leads by 87.2 ps
+  at FF against 30 to 60 ps, with 8 hold buffers on SRAM inputs.
+  runs/closure.rst gives the attempts and what limits each.
 - Setup at SS is met by 0.3 ps, and the lane operand stage by 5.2 ps;
   the margins come from the ECO's clock moves and two buffers, not from
   the logic. An RTL change in the lane scale and operand stages stays
@@ -185,7 +145,7 @@ Open:
   clear (the specification, Accuracy). At m = 6 a signal weaker than
   about 2^-15 of full-scale power keeps every matrix grown, so every
   block restarts as with KEEP_P clear. The exponent clamp and a restart
-  on saturation alone are no longer reached by any bench run.
+  on saturation alone are reached by no bench run.
 
 The ECO's delay cells on endpoints other than scan inputs stay off by
 default: in rel3 the incremental detailed route after them stalled at
@@ -206,7 +166,7 @@ placement 20 minutes, tree 25, route 42; rel12 at twelve: ECO 53, rebuffer
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | the test command, in three parts side by side on their own cores (logs in build/ci): model tests, unit tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement at CI effort with its checks, `signoff run --early` on the placed database, and the floorplan check with its damaged copies | 8.3 minutes (CI at stop 11); 9.7 minutes in a rehearsal of `.ci/run` from a clean clone of commit c183957 with an empty HOME, beside rel12's own checks on the same machine |
+| `make ci` | the test command, in three parts side by side on their own cores (logs in build/ci): model tests, unit tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement at CI effort with its checks, `signoff run --early` on the placed database, and the floorplan check with its damaged copies | 9.3 minutes (CI of `.ci/run` on commit f0e37f8) |
 | `make synth`, `floorplan`, `pdn`, `scan` | synthesis, floorplan with the frozen outline and pins, power grid, scan flops | 1, under 1, 1 and under 1 minutes |
 | `make place` | placement with setup repair | 8 minutes |
 | `make stitch` | scan chains stitched on the placed database | under 1 minute |
